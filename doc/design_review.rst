@@ -1,0 +1,148 @@
+Thames-FHM design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing
+case, its severity, the fix taken into the plan, and the test or run that covers it. The status column says whether
+that test or run exists and what it showed at the commit named in the README.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 32 7 24 12
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Downlink pool freed only by whole messages in arrival order
+     - Cell A holds a 9,000-byte message for about 2,980 cycles; cell B's 1,500-byte messages behind it cannot be
+       freed, and the fifth is dropped with 85 words free.
+     - serious
+     - A pool of 64 pages of 16 words with a free list; a page returns once its cell's reader has read it.
+     - bench run ``dl_pool``
+   * - 2
+     - Uplink section headers never reach the framer
+     - numPrbu is known only at section end, 980 cycles after the header must be sent.
+     - serious
+     - The port sends a section record at section start; ``ul_align`` keeps it beside the tag.
+     - every uplink message's header compared with the model in the bench
+   * - 3
+     - One open uplink message is paced by the port rate
+     - ``du_ul_tvalid`` drops three cycles in four inside a frame, and a second cell's heads expire.
+     - serious
+     - Messages of at most 8 PRBs, each built whole before its first beat.
+     - bench assertion that ``du_ul_tvalid`` never falls inside a message; run ``ul_two_cells``
+   * - 4
+     - Alignment by queue heads needs the same eAxC order on every RU
+     - RU0 sends eAxC 0 then 1, RU1 the reverse; the heads never agree.
+     - serious
+     - The combiner looks at every open section of every port and takes a tag that all active ports hold.
+     - bench run ``ul_order``
+   * - 5
+     - Port reset ends while the recovered clock is stopped
+     - The reset ends after 8 cycles, the core reads 13 stale blocks and ``link_up`` stays 1.
+     - serious
+     - ``port_rst`` stays asserted while the watchdog reports the clock dead and until it has toggled for a set
+       count; ``link_up`` waits for reset done and a fresh block lock.
+     - bench run with ``ru_rx_clk2`` stopped and restarted in mid-traffic
+   * - 6
+     - APB toggle handshake loses its phase on a one-sided reset
+     - ``core_rst_n`` alone clears the core's copy, which then repeats the last write.
+     - serious
+     - The core side takes the request phase on leaving reset; while core-ready is low the APB side answers
+       with ``apb_pslverr`` and toggles nothing.
+     - bench runs resetting each domain alone between and during accesses
+   * - 7
+     - Cut-through cannot drop a bad or truncated DU frame
+     - A frame flagged on its last beat already has 28 blocks on the lane; a short frame leaves the reader waiting.
+     - serious
+     - The descriptor records the real end, ``tkeep``, ``tuser`` and any size mismatch; the port ends a flagged
+       frame with an inverted FCS.
+     - bench run ``dl_basic`` (flagged, short and long frames, FCS and counters checked at the lanes)
+   * - 8
+     - A missing uplink message corrupts the next
+     - Port B loses its eAxC 1 message and 54 PRBs of eAxC 2 go out with B alone.
+     - serious
+     - A port is missing for a tag once it has delivered a later tag of the same eAxC, otherwise when the
+       window expires.
+     - bench run ``ul_order``
+   * - 9
+     - Several cells overrun the combiner
+     - Three cells load it 130% at 6 lanes and the banks fill in 2.7 us.
+     - serious
+     - At most floor(9.24 / cycles per PRB) uplink cells; other masks refused with ``apb_pslverr``.
+     - bench APB refusal test; run ``ul_two_cells``
+   * - 10
+     - Latency table leaves out registers
+     - A crossbar band register and an FCS stage give 13 edges against 12.
+     - serious
+     - No band register on the crossbar path; FCS beside the data; the table names every register.
+     - bench figure ``dl_latency_cycles``; placed timing of the crossbar path
+   * - 11
+     - ``ru_tx_clk`` cannot reach the partitions' south pins
+     - With the partitions at the die edge the route is about 316 um, 365 to 395 ps against 350.
+     - serious
+     - Partitions stand 5 um above the south edge, and that strip carries the ``ru_tx_clk`` trunk.
+     - clock-tree report of ``ru_tx_clk`` (first full pass)
+   * - 12
+     - SRAM paths timed on a typical-only view
+     - Scaled to SS the access is about 320 ps; an unregistered bank-to-sum path is about 1,010 ps.
+     - minor
+     - Every bank's read data is registered beside the bank; bank paths are designed for 320 ps.
+     - placed timing of every bank path
+   * - 13
+     - 600 ps core_clk allowance at partition registers cannot be used
+     - With top registers at 350 ps and 100 ps of skew, partition registers must be at 450 ps at most.
+     - minor
+     - Top registers 300 to 350 ps, partition pin at most 200 ps, inside at most 250 ps.
+     - insertion and skew report of core_clk across the hierarchy (first full pass)
+   * - 14
+     - Bump pitch not given for the top's IR share
+     - The 2% share is 12.6 mV and the feed pitch decides it.
+     - minor
+     - Each rail's bumps 50 um apart, sources on the M9 straps under 16 um pads.
+     - ``signoff`` ir check at both levels (first full pass)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six cases. Each was settled in the specification and
+the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 35 32
+
+   * - #
+     - Case
+     - Fix
+     - Test or run
+   * - 1
+     - Eight section entries hold 1.0 us of skew only for sections of 12 PRBs or more.
+     - Sixteen entries per port; the window is measured with 8-PRB sections.
+     - bench run ``ul_skew`` with 8-PRB sections
+   * - 2
+     - A valid short downlink frame padded to 60 bytes was flagged for its length.
+     - The expected end is max(22 + payload size, 60); padding is forwarded.
+     - bench run ``dl_basic`` (56-byte message padded to 60, good FCS)
+   * - 3
+     - Two uplink cells break the output into one-PRB messages that exceed the 100G link.
+     - A filling buffer per uplink cell and one shared send buffer.
+     - bench run ``ul_two_cells``
+   * - 4
+     - A link drop inside a section leaves its alignment entry open for ever.
+     - A port reset or link loss discards the port's open sections and frees their pages.
+     - bench link-drop run
+   * - 5
+     - A bit error in a frame number removes a port from the sum for 640 ms.
+     - Only a section whose FCS has been found good can show that a port is missing.
+     - bench run ``ul_order``
+   * - 6
+     - An APB reset alone can repeat the last register access.
+     - ``apb_presetn`` also resets the core side of the handshake through its own reset synchronizer.
+     - bench APB reset run

@@ -1,0 +1,230 @@
+Thames-FHM plan
+===============
+
+Thames-FHM joins one 100G DU link to four 25G RU ports of shared radio cells. Downlink eCPRI IQ messages from the DU
+are classified by eAxC ID, buffered once and copied to every RU port of their cell, where each port rewrites the
+header, appends the FCS and encodes the frame for its lane. Uplink messages from the RU ports are aligned by tag,
+their PRBs decompressed, summed with saturation and recompressed, and one combined message per PRB group goes to the
+DU. The core runs at 1.03125 GHz on ASAP7. The ports and registers are specified in the Thames-FHM interface.
+
+Levels
+------
+
+============ =========== ========= ================= ==================================================
+Level        Module      Copies    Cells (estimate)  Memories
+============ =========== ========= ================= ==================================================
+top          thames_fhm  1         19,000            4 x fakeram_256x128, 8 x fakeram_256x64
+partition    ru_port     4         22,000 each       none (FIFOs are flip-flops)
+============ =========== ========= ================= ==================================================
+
+``COMBINER_LANES`` in ``thames_pkg`` (4 to 8, default 6) sets the combiner width, and with it the top's size. The
+partition has no sizing parameter.
+
+Top units
+~~~~~~~~~
+
+============== ============================================================================================
+Unit           Function
+============== ============================================================================================
+du_ingress     input register of the DU stream
+dl_classifier  eAxC lookup in a 32-entry table from words 0 and 1, drop rules, message descriptor with the
+               real end, tuser and length mismatch
+dl_buffer      four 256 x 128 banks, word-interleaved, 64 pages of 16 words on a free list
+dl_reader      one per cell, cut-through behind the writer, credit flow control to the cell's ports
+dl_crossbar    bank output registers to the four partition input registers through a 4:1 select per port
+ul_align       per port two 256 x 64 banks (even and odd words), 16 section entries, pages of 4 PRBs
+ul_combiner    ``COMBINER_LANES`` lanes of decompress, saturating sum and recompression
+ul_framer      a filling buffer per uplink cell and a shared send buffer; messages of up to 8 PRBs
+port_ctrl      link status, port resets and the recovered-clock watchdog, cell masks, latency monitor
+apb_regs       APB3 slave in apb_clk, register file in core_clk, toggle handshake between them
+============== ============================================================================================
+
+Partition units
+~~~~~~~~~~~~~~~
+
+========== ========================= ==============================================================
+Unit       Clock                     Function
+========== ========================= ==============================================================
+rx_fifo    ru_rx_clk to core_clk     66-bit block FIFO, Gray pointers
+rx_lock    ru_rx_clk                 block lock on sync headers, clock-alive divider
+rx_decode  core_clk                  descrambler, 64b/66b decode to a byte stream
+rx_parse   core_clk                  FCS check, Ethernet, eCPRI and O-RAN headers, section record
+ul_unpack  core_clk                  28-byte PRBs into four words of three REs
+tx_rewrite core_clk                  destination MAC, source MAC and VLAN ID in place
+tx_fcs     core_clk                  CRC-32 beside the data path, inverted for a flagged frame
+tx_encode  core_clk                  64b/66b encode, scrambler, start, terminate and idle blocks
+tx_fifo    core_clk to ru_tx_clk     66-bit block FIFO, Gray pointers, idle blocks when empty
+========== ========================= ==============================================================
+
+Main sizes
+----------
+
+Downlink pool. Four banks of 256 words of 16 bytes hold 16,384 bytes, which is 1.31 us of DU traffic at 100 Gb/s.
+Pages of 16 words (256 bytes) give 64 pages, so a 9,000-byte message takes 36 pages and a 1,500-byte one 6. A page
+is freed as soon as the cell's reader has read it, so a long message of one cell never holds pages that another
+cell has already sent.
+
+Uplink banks. A 25G port carries 3.125 GB/s of frame data, so a 28-byte PRB arrives every 8.96 ns, or every 9.24
+core cycles. Each port's two 256 x 64 banks hold 512 words of three REs and an exponent, which is 128 PRBs or
+1.15 us of one port. The alignment window must cover 1.0 us of skew between ports, which leaves 16 PRBs of room for
+page rounding and the combiner's read-ahead.
+
+Section entries. A section of n PRBs occupies an RU lane for (28n + 60) bytes, counting 36 bytes of headers, the
+FCS and 20 bytes of preamble and gap. For 8-PRB sections that is 91 ns, so 1.0 us of skew holds 11 sections plus
+the one being written. Sixteen entries per port keep the full window for sections of 6 PRBs or more; shorter
+sections are still combined but the window then shrinks to 16 sections.
+
+Combiner. A PRB has 24 components. With ``COMBINER_LANES`` lanes the combiner needs ceil(24 / lanes) cycles per
+PRB: 4 at 6 lanes, 6 at 4, 3 at 8. A port delivers a PRB every 9.24 cycles, so the number of cells with uplink is
+at most floor(9.24 / cycles per PRB): two at 6 lanes, one at 4 and three at 8. Port control refuses other masks.
+
+Uplink message. A message of n PRBs is 36 + 28n bytes; 8 PRBs take 260 bytes or 17 beats of ``du_ul``, about
+2.1 beats per PRB, well below the combiner's 4 cycles per PRB.
+
+Downlink latency
+----------------
+
+The limit is 12 core_clk cycles from the DU word accepted to the write into the RU transmit FIFO of the block that
+carries that word's first byte, without contention. The route has these registers, and none may be added.
+
+==== ====================================================
+Edge Event
+==== ====================================================
+1    word 0 in the ingress register
+2    word 1 in the ingress register, word 0 in the bank input register
+3    table lookup registered, word 0 written
+4    descriptor at the cell reader
+5    read address in the bank input register
+6    bank read
+7    bank output register
+8    crossbar, partition input register
+9    header rewrite
+10   encode
+11   transmit FIFO write
+==== ====================================================
+
+One cycle remains in reserve. The crossbar path runs about 150 um from a bank output register through the 4:1
+select to the farthest partition input register and fits one cycle with repeaters. The FCS is computed beside the
+data from edge 9 on, and its bytes follow the last word one cycle later, which does not touch the first byte's
+latency.
+
+Clocks
+------
+
+============== ============ ================================ =========================================
+Clock          Period       Registers                        Source
+============== ============ ================================ =========================================
+core_clk       0.9697 ns    top and every partition          fronthaul PLL
+ru_rx_clkN     2.5597 ns    partition N only                 recovered clock of lane N (2.56 ns less
+                                                             100 ppm)
+ru_tx_clk      2.56 ns      every partition                  transmit PLL
+apb_clk        10 ns        top only                         APB host
+scan_clk       10 ns        every level in shift mode        tester
+============== ============ ================================ =========================================
+
+All clocks are asynchronous to each other. There are two modes. In ``func`` the functional clocks run and
+``scan_mode`` is 0. In ``shift`` ``scan_mode`` and ``scan_en`` are 1 and every register is clocked by scan_clk
+through a clock mux at the root of its domain. Each level muxes its own domains, so a partition receives raw
+core_clk, ru_rx_clk, ru_tx_clk and scan_clk. Scan chains stay inside one clock domain and never end on a
+synchronizer's first stage. Functional registers have synchronous resets. The only flops with an asynchronous clear
+are the reset synchronizers, which stay off the chains and are held inactive in shift mode.
+
+Clock-tree budgets
+~~~~~~~~~~~~~~~~~~
+
+============== =================================================== ==============================
+Clock          Insertion at registers                              Skew
+============== =================================================== ==============================
+core_clk       300 to 350 ps at top registers and SRAMs; at most   100 ps across the hierarchy
+               200 ps from the top's pin to each partition pin
+               and at most 250 ps inside the partition
+ru_rx_clkN     at most 350 ps, inside partition N                  80 ps
+ru_tx_clk      at most 350 ps, through the south-strip trunk       80 ps across all four partitions
+apb_clk        at most 350 ps                                      not constrained
+scan_clk       at most 350 ps                                      not constrained
+============== =================================================== ==============================
+
+Partition registers on core_clk therefore lie between 300 and 450 ps, within 100 ps of the top's. The partition's
+pin-to-register budget of 250 ps is written into its clock file, because its Liberty fixes that latency for the top.
+
+Crossings
+~~~~~~~~~
+
+================================================ ==============================================================
+Crossing                                         Scheme
+================================================ ==============================================================
+rx_fifo and tx_fifo pointers (4 Gray buses       two-stage synchronizer; at most 800 ps to the first stage and
+per partition)                                   200 ps bit to bit
+FIFO words                                       qualified by the synchronized pointers
+block lock, reset done, clock-alive divider      synchronizer
+port_rst into the ru_rx_clk and ru_tx_clk        reset synchronizer
+domains
+APB request, acknowledge, core-ready, irq        synchronizer; address, data and direction qualified
+core_rst_n, apb_presetn                          reset synchronizer
+scan_mode                                        static
+================================================ ==============================================================
+
+Every crossing and asynchronous input is bounded by ``set_max_delay -ignore_clock_latency`` of at most 0.8 ns with
+its hold check removed.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is 1 wide to 2 high at 58% starting utilization, about 54 x 108 um (sized from its first
+synthesis; runs/ records the figure). Lane pins and the two port clocks are on the south edge, core-side pins on the
+north edge. The port clock domains and both FIFOs lie along the south edge with core_clk logic north of them, so
+data runs straight up and down. The partition routes to M6.
+
+Top
+~~~
+
+The top is about 260 x 215 um (sized from the first synthesis).
+
+======================= ==================================================================================
+Region                  Contents
+======================= ==================================================================================
+south strip, 5 um       routing only: the ru_tx_clk trunk to the four partitions' south pins, lane nets
+partition row           u_port0 to u_port3 west to east, channels of 12 um at most
+band above partitions   ul_align write registers and credit returns, each above its own partition
+macro band              each port's two 256 x 64 banks stacked above that port with their output
+                        registers; the four 256 x 128 banks in the centre with the readers, their output
+                        registers, the crossbar and the combiner between them
+north                   du_ingress, dl_classifier, ul_framer near the DU pins; apb_regs in the north-west
+======================= ==================================================================================
+
+DU pins and core_clk are on the north edge; APB, resets and test on the west; each port's lane pins and
+``ru_rx_clkN`` on the south edge below that port; ``ru_tx_clk`` on the south edge in the middle channel. Macros face
+their pin edges to a logic channel in mirrored pairs. With the crossbar and combiner in the centre, half as many
+wires cross any vertical line as with them at one end. The top routes to M7 and keeps a third of the M7 tracks free
+for the chip's SerDes reference and PLL routes.
+
+SRAM timing
+-----------
+
+The kit's SRAM views are at the typical corner only, with a flat 218 ps access. Paths from a bank are designed for
+about 320 ps at SS (the kit's SS to TT ratio for a flip-flop), every bank's read data is registered beside the bank,
+and every timing figure that rests on an SRAM view is an estimate.
+
+Power
+-----
+
+Rails are on M1 and M2 and straps on M5 and M6 at both levels. The top adds M8 and M9 straps and uses M7 only for
+vias, to keep its tracks for signals. Over a partition the top's M8 straps lie on the partition's M6 pin straps at
+the same pitch and offset, so via stacks join them without M7 straps.
+
+The static IR-drop limit of 3% of 0.63 V (18.9 mV) is shared as 1% (6.3 mV) inside a partition and 2% (12.6 mV) at
+the top, since the drops add. The top is fed at the hub's bumps above the core: each rail's bumps are 50 um apart in
+both directions, and each is a source on the M9 straps under a 16 um pad. Macro power is 2.0 mW per 256 x 128 bank
+and 1.2 mW per 256 x 64 bank, 12.8 mW for the twelve.
+
+Flow
+----
+
+A Tcl flow library (synthesis, floorplan, power grid, placement, scan, clock tree, routing, finishing, views) is
+shared by both levels, and each level has its own setup, floorplan, clock and ECO files. Make runs the stages in
+order and saves a database after each. The partition is built once; its LEF, Liberty for each corner, GDS and
+netlist are placed four times at the top. A script times both levels flat. Sign-off runs at each level with the
+specification's limits.
