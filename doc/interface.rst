@@ -170,8 +170,8 @@ Bytes      Field
 A PRB in block floating point with 9-bit mantissas is 28 bytes: udCompParam with the exponent in bits 3:0, then
 12 resource elements of a 9-bit I and a 9-bit Q, packed most significant bit first (RE 0 I, RE 0 Q, RE 1 I and so on).
 
-On the lanes, ``ru_*_block[1:0]`` is the sync header (01 data, 10 control) and ``ru_*_block[65:2]`` the payload,
-bit 2 sent first. The payload is scrambled with x^58 + x^39 + 1 (self-synchronous) and coded as in IEEE 802.3
+On the lanes, ``ru_*_block[1:0]`` is the sync header, 2'b01 for a data block and 2'b10 for a control block, and
+``ru_*_block[65:2]`` is the payload, bit 2 sent first. The payload is scrambled with x^58 + x^39 + 1 (self-synchronous) and coded as in IEEE 802.3
 clause 49: start blocks 0x78 (lane 0) and 0x33 (lane 4), terminate blocks 0x87 to 0xFF after 0 to 7 data bytes,
 idle 0x1E. The start block carries the preamble and SFD. The FCS is the IEEE 802.3 CRC-32, sent least significant
 byte first. The transmitter leaves at least 12 idle characters between frames and starts every frame in lane 0; the
@@ -245,7 +245,9 @@ a if b.frame − a.frame mod 256 lies in 1 to 127), then by subframe, slot, symb
 cell are those in its mask with ``link_up`` = 1 and not in reset. A tag is combined once no active port holds an
 earlier pending PRB of the same eAxC and every active port either holds the tag or is missing for it. A port is
 missing for a tag when a section of the same eAxC whose FCS has been found good holds a later tag, or when the tag's
-window has expired: UL_WINDOW cycles after the arrival of the earliest copy (arrival is stamped per page). Missing
+window has expired: UL_WINDOW cycles after the arrival of the earliest copy. Arrival is stamped per page and
+renewed by each PRB written into the page, so the window of a PRB is never shorter than UL_WINDOW; a sweep that
+visits each page every 32 cycles marks expired pages. Missing
 ports count as zero, and UL_MISSING counts each PRB combined with a port missing. A PRB whose tag is not later than
 the last tag combined for its eAxC is discarded and counted in UL_LATE.
 
@@ -316,8 +318,8 @@ Offset          Register         Access Fields
 0x218           UL_MISSING       RO
 0x21C           UL_LATE          RO
 0x220           UL_SECTION_DROP  RO
-0x224           UL_FCS_DISCARD   RO
-0x300 + 32p     RX_FRAMES p      RO
+0x224           UL_FCS_DISCARD   RO     frame errors that discarded an open section
+0x300 + 32p     RX_FRAMES p      RO     every frame delimited on the lane, bad or dropped ones too
 0x304 + 32p     RX_FCS_ERRORS p  RO
 0x308 + 32p     RX_BLOCK_ERRORS  RO     blocks with an invalid sync header while locked
 0x30C + 32p     RX_FORMAT_DROPS  RO
