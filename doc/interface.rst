@@ -175,7 +175,14 @@ On the lanes, ``ru_*_block[1:0]`` is the sync header, 2'b01 for a data block and
 clause 49: start blocks 0x78 (lane 0) and 0x33 (lane 4), terminate blocks 0x87 to 0xFF after 0 to 7 data bytes,
 idle 0x1E. The start block carries the preamble and SFD. The FCS is the IEEE 802.3 CRC-32, sent least significant
 byte first. The transmitter leaves at least 12 idle characters between frames and starts every frame in lane 0; the
-receiver accepts both start positions.
+receiver accepts both start positions. The transmit scrambler runs on the read side of the transmit FIFO, so that the
+idle blocks sent while the FIFO is empty stay in the scrambler's sequence. If the FIFO runs dry inside a frame, error
+blocks are sent until the frame's end.
+
+On receive, a block with an invalid sync header or an unknown control type counts in RX_BLOCK_ERRORS while the link
+is up. A frame with a bad FCS, or one cut by a start block, an idle block or the loss of lock, counts in
+RX_FCS_ERRORS and ends its section with a frame error. A frame with fewer PRBs than its numPrbu ends the same way,
+and bytes after the last PRB are ignored.
 
 Downlink
 --------
@@ -187,8 +194,8 @@ Condition                                    Outcome               Counter
 ============================================ ===================== ======================
 TPID, EtherType, revision or message type    frame dropped         DL_DROP_FORMAT
 wrong, or frame shorter than 24 bytes
-eAxC ID in no valid table entry, or the      frame dropped         DL_DROP_UNKNOWN
-entry's cell has no port
+eAxC ID in no valid table entry, the         frame dropped         DL_DROP_UNKNOWN
+entry's cell has no port, or dl_enable = 0
 pool lacks the pages for the frame           frame dropped         DL_DROP_FULL
 accepted                                     buffered              DL_FRAMES
 ============================================ ===================== ======================
@@ -205,8 +212,9 @@ taken at the start of each message from the cell mask, ``link_up`` and the port 
 a message leaves it at once, and a port that comes up joins at the next message start. Before transmission each port
 writes its own destination MAC, source MAC and VLAN ID into the frame, which keeps its length.
 
-The downlink latency is counted from the core_clk edge that accepts word 0 of a frame to the edge that writes the
-block holding frame byte 0 into the port's transmit FIFO. Without contention it is 11 cycles, against a limit of 12.
+The downlink latency is counted in core_clk cycles from the cycle in which word 0 of a frame is accepted
+(``du_dl_tvalid`` and ``du_dl_tready`` high) to the edge that writes the block holding frame byte 0 into the port's
+transmit FIFO, the accepting edge counting as the first. Without contention it is 11 cycles, against a limit of 12.
 Each port's last and largest latency are readable in DL_LATENCY.
 
 Uplink
@@ -283,7 +291,7 @@ Registers
 ---------
 
 The APB slave decodes a 16-bit byte address, word aligned. An access to an unmapped address completes with
-``apb_pslverr`` = 1 and reads 0.
+``apb_pslverr`` = 1 and reads 0, and so does a write to a read-only register, which changes nothing.
 
 =============== ================ ====== =================================================================
 Offset          Register         Access Fields
@@ -327,6 +335,9 @@ Offset          Register         Access Fields
 0x314 + 32p     TX_FLAGGED p     RO
 0x318 + 32p     LINK_DROPS p     RO
 =============== ================ ====== =================================================================
+
+IRQ_STATUS bit 4 is set when DL_DROP_FORMAT, DL_DROP_UNKNOWN, DL_DROP_FULL, UL_SECTION_DROP, or any port's
+RX_FORMAT_DROPS or LINK_DROPS advances.
 
 A refused write completes with ``apb_pslverr`` = 1 and leaves the register unchanged. Writes are refused when a cell
 mask would share a port with another cell, when uplink would be enabled on more cells than the combiner carries,

@@ -52,8 +52,8 @@ rx_parse   core_clk                  FCS check, Ethernet, eCPRI and O-RAN header
 ul_unpack  core_clk                  28-byte PRBs into four words of three REs
 tx_rewrite core_clk                  destination MAC, source MAC and VLAN ID in place
 tx_fcs     core_clk                  CRC-32 beside the data path, inverted for a flagged frame
-tx_encode  core_clk                  64b/66b encode, scrambler, start, terminate and idle blocks
-tx_fifo    core_clk to ru_tx_clk     66-bit block FIFO, Gray pointers, idle blocks when empty
+tx_encode  core_clk                  64b/66b encode, start and terminate blocks
+tx_fifo    core_clk to ru_tx_clk     block FIFO, Gray pointers, idle blocks when empty, scrambler
 ========== ========================= ==============================================================
 
 Main sizes
