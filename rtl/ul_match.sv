@@ -1,0 +1,494 @@
+module ul_match
+  import thames_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [3:0]             port_active,
+  input  logic [3:0][3:0]        cell_mask,
+  input  logic [3:0]             cell_ul_enable,
+  input  logic [31:0][1:0]       eaxc_cell,
+
+  input  logic [3:0][15:0]       entry_valid,
+  input  logic [3:0][15:0]       entry_first,
+  input  logic [3:0][15:0]       entry_avail,
+  input  logic [3:0][15:0]       entry_ended,
+  input  logic [3:0][15:0][4:0]  entry_index,
+  input  logic [3:0][15:0][23:0] entry_time,
+  input  logic [3:0][15:0][9:0]  entry_head_prb,
+  input  logic [3:0][15:0][9:0]  entry_end_prb,
+  input  logic [3:0][15:0][4:0]  entry_head_page,
+  input  logic [3:0][31:0]       page_expired,
+  input  logic [3:0]             discard_now,
+
+  output logic [3:0]             consume_valid,
+  output logic [3:0]             consume_read,
+  output logic [3:0][15:0]       consume_select,
+
+  output logic                   issue_valid,
+  output logic [3:0]             issue_holders,
+  output logic [1:0]             issue_reference,
+  output logic [1:0]             issue_fill,
+  output logic [4:0]             issue_index,
+  output logic [23:0]            issue_time,
+  output logic [9:0]             issue_prb,
+  output logic                   issue_first,
+  output logic                   issue_last,
+
+  output logic [3:0]             close_request,
+  output logic [3:0][3:0]        close_count,
+  input  logic [3:0]             fill_free,
+
+  output logic                   ev_late,
+  output logic                   ev_missing
+);
+
+  localparam int LANES = COMBINER_LANES;
+  localparam int GROUPS = (UL_PRB_COMPONENTS + LANES - 1) / LANES;
+  localparam int FILLS = 924 / (100 * GROUPS) > 4 ? 4 : 924 / (100 * GROUPS);
+
+  // a PRB that does not continue its cell's open message waits while that message still grows, because
+  // every message switch costs a send-buffer round trip. A port adds a PRB every 9.24 cycles.
+  localparam logic [6:0] HOLD_CYCLES = 7'd16;
+
+  // tag order: frame modulo 256, then subframe, slot, symbol and PRB
+  function automatic logic tag_earlier(input logic [23:0] a_time, input logic [9:0] a_prb,
+                                       input logic [23:0] b_time, input logic [9:0] b_prb);
+    logic [7:0] frame_step;
+    frame_step = b_time[23:16] - a_time[23:16];
+    if (frame_step != 8'd0) begin
+      return !frame_step[7];
+    end
+    return {a_time[15:0], a_prb} < {b_time[15:0], b_prb};
+  endfunction
+
+  function automatic logic [4:0] round_robin(input logic [15:0] mask, input logic [3:0] last);
+    logic [31:0] doubled;
+    logic [15:0] rotated;
+    logic [4:0]  result;
+    doubled = {mask, mask};
+    rotated = doubled[5'(last) + 5'd1 +: 16];
+    result  = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (rotated[i]) begin
+        result = {1'b1, last + 4'd1 + 4'(i)};
+      end
+    end
+    return result;
+  endfunction
+
+  // stage registers: select, look, fetch, compare
+  logic       select_valid;
+  logic [1:0] select_port;
+  logic [3:0] select_entry;
+
+  logic            look_valid;
+  logic [1:0]      look_port;
+  logic [3:0]      look_entry;
+  logic [4:0]      look_index;
+  logic [1:0]      look_cell;
+  logic [3:0]      look_front_valid;
+  logic [3:0][3:0] look_front;
+
+  logic             fetch_valid;
+  logic [1:0]       fetch_port;
+  logic [3:0]       fetch_entry;
+  logic [4:0]       fetch_index;
+  logic [1:0]       fetch_cell;
+  logic [3:0][3:0]  fetch_front;
+  logic [3:0]       fetch_front_valid;
+  logic [3:0][23:0] fetch_time;
+  logic [3:0][9:0]  fetch_head;
+  logic [3:0][9:0]  fetch_end;
+  logic [3:0]       fetch_avail;
+  logic [3:0]       fetch_ended;
+  logic [3:0]       fetch_expired;
+  logic [23:0]      fetch_tag_time;
+  logic [9:0]       fetch_tag_prb;
+  logic             fetch_last_valid;
+  logic [23:0]      fetch_last_time;
+  logic [9:0]       fetch_last_prb;
+
+  logic            compare_valid;
+  logic [1:0]      compare_port;
+  logic [3:0]      compare_entry;
+  logic [4:0]      compare_index;
+  logic [1:0]      compare_cell;
+  logic [3:0][3:0] compare_front;
+  logic [3:0]      compare_front_valid;
+  logic [3:0]      compare_equal;
+  logic [3:0]      compare_earlier;
+  logic [3:0]      compare_later;
+  logic [3:0]      compare_section_last;
+  logic [3:0]      compare_avail;
+  logic [3:0]      compare_ended;
+  logic [3:0]      compare_expired;
+  logic            compare_late;
+  logic [23:0]     compare_tag_time;
+  logic [9:0]      compare_tag_prb;
+
+  // last tag combined per eAxC
+  logic [31:0]       last_valid;
+  logic [31:0][23:0] last_time;
+  logic [31:0][9:0]  last_prb;
+
+  // message state per fill buffer
+  logic [3:0]       fill_credit;
+  logic [3:0]       fill_open;
+  logic [3:0][3:0]  fill_count;
+  logic [3:0][4:0]  fill_index;
+  logic [3:0][23:0] fill_time;
+  logic [3:0][9:0]  fill_prb;
+  logic [3:0][6:0]  fill_idle;
+
+  logic [1:0] slot_wait;
+
+  // decision signals
+  logic       stall;
+  logic       act;
+  logic       issue;
+  logic       discard;
+  logic       sticky;
+  logic       squash_all;
+  logic [3:0] active_last;
+
+  assign squash_all = discard_now != 4'd0 || port_active != active_last;
+
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_last <= '0;
+    end else begin
+      active_last <= port_active;
+    end
+  end
+
+  // select
+  logic [3:0][15:0] candidates;
+  logic [3:0][3:0]  entry_pointer;
+  logic [1:0]       port_pointer;
+  logic [3:0]       port_found;
+  logic [3:0][3:0]  port_pick;
+  logic             pick_found;
+  logic [1:0]       pick_port;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      logic [4:0] choice;
+      candidates[q] = entry_valid[q] & entry_first[q] & entry_avail[q] & {16{port_active[q]}};
+      choice        = round_robin(candidates[q], entry_pointer[q]);
+      port_found[q] = choice[4];
+      port_pick[q]  = choice[3:0];
+    end
+    pick_found = 1'b0;
+    pick_port  = '0;
+    for (int i = 4; i >= 1; i--) begin
+      if (port_found[2'(port_pointer + 2'(i))]) begin
+        pick_found = 1'b1;
+        pick_port  = port_pointer + 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid  <= 1'b0;
+      entry_pointer <= '0;
+      port_pointer  <= '0;
+    end else if (!stall) begin
+      if (sticky) begin
+        select_valid <= !squash_all;
+        select_port  <= compare_port;
+        select_entry <= compare_entry;
+      end else begin
+        select_valid <= pick_found && !squash_all;
+        select_port  <= pick_port;
+        select_entry <= port_pick[pick_port];
+        if (pick_found) begin
+          port_pointer              <= pick_port;
+          entry_pointer[pick_port]  <= port_pick[pick_port];
+        end
+      end
+    end
+  end
+
+  // look: the oldest open section of the candidate's eAxC on every port
+  logic [4:0]       select_index;
+  logic [3:0][15:0] front_hit;
+  logic [3:0]       front_found;
+  logic [3:0][3:0]  front_entry;
+  logic [3:0][15:0] look_hit;
+  logic [31:0]      look_index_hit;
+
+  assign select_index = entry_index[select_port][select_entry];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      front_found[q] = 1'b0;
+      front_entry[q] = '0;
+      for (int e = 0; e < 16; e++) begin
+        front_hit[q][e] = entry_valid[q][e] && entry_first[q][e] && entry_index[q][e] == select_index;
+        if (front_hit[q][e]) begin
+          front_found[q] = 1'b1;
+          front_entry[q] = e[3:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+    end else if (!stall) begin
+      look_valid       <= select_valid && !squash_all && !(act && select_index == compare_index);
+      look_port        <= select_port;
+      look_entry       <= select_entry;
+      look_index       <= select_index;
+      look_index_hit   <= 32'(1) << select_index;
+      look_cell        <= eaxc_cell[select_index];
+      look_front_valid <= front_found;
+      look_front       <= front_entry;
+      look_hit         <= front_hit;
+    end
+  end
+
+  // fetch the heads of those sections, selected one-hot
+  logic [3:0]       head_check;
+  logic [3:0][4:0]  head_index;
+  logic [3:0][23:0] head_time;
+  logic [3:0][9:0]  head_prb;
+  logic [3:0][9:0]  head_end;
+  logic [3:0][4:0]  head_page;
+  logic [3:0]       head_valid;
+  logic [3:0]       head_avail;
+  logic [3:0]       head_ended;
+  logic             last_hit_valid;
+  logic [23:0]      last_hit_time;
+  logic [9:0]       last_hit_prb;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_index[q] = '0;
+      head_time[q]  = '0;
+      head_prb[q]   = '0;
+      head_end[q]   = '0;
+      head_page[q]  = '0;
+      head_valid[q] = 1'b0;
+      head_avail[q] = 1'b0;
+      head_ended[q] = 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        head_index[q] = head_index[q] | (entry_index[q][e] & {5{look_hit[q][e]}});
+        head_time[q]  = head_time[q] | (entry_time[q][e] & {24{look_hit[q][e]}});
+        head_prb[q]   = head_prb[q] | (entry_head_prb[q][e] & {10{look_hit[q][e]}});
+        head_end[q]   = head_end[q] | (entry_end_prb[q][e] & {10{look_hit[q][e]}});
+        head_page[q]  = head_page[q] | (entry_head_page[q][e] & {5{look_hit[q][e]}});
+        head_valid[q] = head_valid[q] | (entry_valid[q][e] & entry_first[q][e] & look_hit[q][e]);
+        head_avail[q] = head_avail[q] | (entry_avail[q][e] & look_hit[q][e]);
+        head_ended[q] = head_ended[q] | (entry_ended[q][e] & look_hit[q][e]);
+      end
+      head_check[q] = look_front_valid[q] && head_valid[q] && head_index[q] == look_index;
+    end
+    last_hit_valid = 1'b0;
+    last_hit_time  = '0;
+    last_hit_prb   = '0;
+    for (int i = 0; i < 32; i++) begin
+      last_hit_valid = last_hit_valid | (last_valid[i] & look_index_hit[i]);
+      last_hit_time  = last_hit_time | (last_time[i] & {24{look_index_hit[i]}});
+      last_hit_prb   = last_hit_prb | (last_prb[i] & {10{look_index_hit[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else if (!stall) begin
+      fetch_valid       <= look_valid && head_check[look_port] && look_front[look_port] == look_entry
+                           && !squash_all && !(act && look_index == compare_index);
+      fetch_port        <= look_port;
+      fetch_entry       <= look_entry;
+      fetch_index       <= look_index;
+      fetch_cell        <= look_cell;
+      fetch_front       <= look_front;
+      fetch_front_valid <= head_check;
+      fetch_time        <= head_time;
+      fetch_head        <= head_prb;
+      fetch_end         <= head_end;
+      fetch_avail       <= head_avail;
+      fetch_ended       <= head_ended;
+      for (int q = 0; q < 4; q++) begin
+        fetch_expired[q] <= page_expired[q][head_page[q]];
+      end
+      fetch_tag_time   <= head_time[look_port];
+      fetch_tag_prb    <= head_prb[look_port];
+      fetch_last_valid <= last_hit_valid;
+      fetch_last_time  <= last_hit_time;
+      fetch_last_prb   <= last_hit_prb;
+    end
+  end
+
+  // compare every port's head with the candidate tag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+    end else if (!stall) begin
+      compare_valid       <= fetch_valid && !squash_all && !(act && fetch_index == compare_index);
+      compare_port        <= fetch_port;
+      compare_entry       <= fetch_entry;
+      compare_index       <= fetch_index;
+      compare_cell        <= fetch_cell;
+      compare_front       <= fetch_front;
+      compare_front_valid <= fetch_front_valid;
+      compare_avail       <= fetch_avail;
+      compare_ended       <= fetch_ended;
+      compare_expired     <= fetch_expired;
+      compare_tag_time    <= fetch_tag_time;
+      compare_tag_prb     <= fetch_tag_prb;
+      for (int q = 0; q < 4; q++) begin
+        compare_equal[q]        <= fetch_time[q] == fetch_tag_time && fetch_head[q] == fetch_tag_prb;
+        compare_earlier[q]      <= tag_earlier(fetch_time[q], fetch_head[q], fetch_tag_time, fetch_tag_prb);
+        compare_later[q]        <= tag_earlier(fetch_tag_time, fetch_tag_prb, fetch_time[q], fetch_head[q]);
+        compare_section_last[q] <= fetch_head[q] == fetch_end[q];
+      end
+      compare_late <= fetch_last_valid
+                      && !tag_earlier(fetch_last_time, fetch_last_prb, fetch_tag_time, fetch_tag_prb);
+    end
+  end
+
+  // decide
+  logic [3:0] cell_active;
+  logic [3:0] holders;
+  logic [3:0] missing_ok;
+  logic [3:0] needed;
+  logic       blocked;
+  logic       expired_tag;
+  logic       ready;
+  logic       late_now;
+  logic [1:0] fill;
+  logic       fill_ok;
+  logic       continues;
+  logic       can_take;
+  logic       go;
+  logic       close_now;
+  logic [1:0] reference;
+  logic       section_last;
+  logic [3:0] count_next;
+  logic       message_last;
+  logic [2:0] fill_rank;
+
+  always_comb begin
+    fill_rank = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (c < int'(compare_cell) && cell_ul_enable[c]) begin
+        fill_rank = fill_rank + 3'd1;
+      end
+    end
+    fill    = fill_rank[1:0];
+    fill_ok = cell_ul_enable[compare_cell] && int'(fill_rank) < FILLS;
+
+    cell_active = cell_mask[compare_cell] & port_active;
+    holders     = compare_front_valid & compare_equal & compare_avail & port_active;
+    blocked     = (compare_front_valid & compare_earlier & compare_avail & port_active) != 4'd0;
+    missing_ok  = compare_front_valid & compare_later & compare_ended;
+    needed      = cell_active & ~holders;
+    expired_tag = (holders & compare_expired) != 4'd0;
+    ready       = compare_valid && holders[compare_port] && !compare_late && !blocked
+                  && ((needed & ~missing_ok) == 4'd0 || expired_tag);
+    late_now    = compare_valid && holders[compare_port] && compare_late;
+
+    reference = '0;
+    for (int q = 3; q >= 0; q--) begin
+      if (holders[q]) begin
+        reference = 2'(q);
+      end
+    end
+    section_last = compare_section_last[reference];
+
+    continues = fill_open[fill] && fill_count[fill] != 4'd8 && fill_idle[fill] < 7'd64
+           && fill_index[fill] == compare_index && fill_time[fill] == compare_tag_time
+           && fill_prb[fill] + 10'd1 == compare_tag_prb;
+    can_take     = continues || (!fill_open[fill] && fill_credit[fill]);
+    go           = ready && fill_ok && !squash_all;
+    issue        = go && can_take && slot_wait == 2'd0;
+    stall        = go && can_take && slot_wait != 2'd0;
+    close_now    = go && !can_take && fill_open[fill] && fill_idle[fill] >= HOLD_CYCLES;
+    discard      = (late_now || (ready && !fill_ok)) && !squash_all;
+    act          = issue || discard;
+    sticky       = ready || late_now;
+    count_next   = continues ? fill_count[fill] + 4'd1 : 4'd1;
+    message_last = count_next == 4'd8 || section_last;
+  end
+
+  // act
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      consume_valid <= '0;
+      issue_valid   <= 1'b0;
+      close_request <= '0;
+      ev_late       <= 1'b0;
+      ev_missing    <= 1'b0;
+      slot_wait     <= '0;
+      last_valid    <= '0;
+      fill_credit   <= '1;
+      fill_open     <= '0;
+      fill_idle     <= '0;
+    end else begin
+      consume_valid <= issue ? holders : (discard ? 4'(1) << compare_port : 4'd0);
+      consume_read  <= {4{issue}};
+      for (int q = 0; q < 4; q++) begin
+        consume_select[q] <= 16'(1) << compare_front[q];
+      end
+      issue_valid   <= issue;
+      ev_late       <= discard && late_now;
+      ev_missing    <= issue && needed != 4'd0;
+
+      if (issue) begin
+        slot_wait <= 2'(GROUPS - 1);
+      end else if (slot_wait != 2'd0) begin
+        slot_wait <= slot_wait - 2'd1;
+      end
+
+      issue_holders   <= holders;
+      issue_reference <= reference;
+      issue_fill      <= fill;
+      issue_index     <= compare_index;
+      issue_time      <= compare_tag_time;
+      issue_prb       <= compare_tag_prb;
+      issue_first     <= !continues;
+      issue_last      <= message_last;
+
+      for (int i = 0; i < 32; i++) begin
+        if (issue && compare_index == 5'(i)) begin
+          last_valid[i] <= 1'b1;
+          last_time[i]  <= compare_tag_time;
+          last_prb[i]   <= compare_tag_prb;
+        end
+      end
+
+      for (int f = 0; f < 4; f++) begin
+        close_request[f] <= 1'b0;
+        if (fill_idle[f] != 7'd64) begin
+          fill_idle[f] <= fill_idle[f] + 7'd1;
+        end
+        if (fill_free[f]) begin
+          fill_credit[f] <= 1'b1;
+        end
+        if ((close_now && fill == 2'(f)) || (fill_open[f] && fill_idle[f] == 7'd64)) begin
+          fill_open[f]     <= 1'b0;
+          close_request[f] <= 1'b1;
+          close_count[f]   <= fill_count[f];
+        end
+        if (issue && fill == 2'(f)) begin
+          fill_idle[f]  <= '0;
+          fill_open[f]  <= !message_last;
+          fill_count[f] <= count_next;
+          fill_index[f] <= compare_index;
+          fill_time[f]  <= compare_tag_time;
+          fill_prb[f]   <= compare_tag_prb;
+          if (!continues) begin
+            fill_credit[f] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
