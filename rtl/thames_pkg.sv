@@ -1,7 +1,7 @@
 package thames_pkg;
 
   // sizing
-  localparam int COMBINER_LANES = 6;
+  localparam int COMBINER_LANES = 4;
   localparam int PORTS = 4;
   localparam int CELLS = 4;
 
