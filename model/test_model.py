@@ -173,7 +173,7 @@ def test_prb_word_layout():
 
 # downlink rules
 def dl_config():
-    config = tm.Config()
+    config = tm.Config(6)
     config.cell_masks = [0b0011, 0b1100, 0, 0]
     config.table = [(0x0100, 0), (0x0200, 1), (0x0300, 2)]
     return config
@@ -312,8 +312,8 @@ class Events:
         return time + 30 + spacing * num_prb
 
 
-def aligner(window=1100, stamp="first"):
-    return tm.UplinkAligner({0: [0, 1]}, window, {A: 0, B: 0}, stamp)
+def aligner(window=1100, stamp="first", lanes=6):
+    return tm.UplinkAligner({0: [0, 1]}, window, {A: 0, B: 0}, lanes, stamp)
 
 
 def holders(messages, eaxc, symbol):
@@ -445,13 +445,13 @@ def test_entry_limit():
     time = 0
     for symbol in range(17):
         time = events.section(0, time, A, symbol, num_prb=1)
-    model = tm.UplinkAligner({0: [0, 1]}, 100000, {A: 0}, "first")
+    model = tm.UplinkAligner({0: [0, 1]}, 100000, {A: 0}, 6, "first")
     model.run(events.items)
     assert model.counters["UL_SECTION_DROP"] == 1
 
 
 def test_uplink_message_layout():
-    config = tm.Config()
+    config = tm.Config(6)
     prbs = [(2, [5] * 24), (3, [-7] * 24)]
     frame = tm.ul_message(config, 0x0201, 0x1FF, (9, 3, 1, 12), 0x2A5, 17, prbs)
     assert len(frame) == 36 + 28 * 2
@@ -464,10 +464,58 @@ def test_uplink_message_layout():
     assert tm.unpack_prb(frame[64:92]) == (3, [-7] * 24)
 
 
-def test_register_writes():
-    config = gen_cases.common_config()
+def test_section_of_cell_without_uplink_is_dropped():
+    events = Events()
+    events.section(2, 0, 0x0200, 0)
+    events.section(0, 0, A, 0)
+    events.section(1, 100, A, 0)
+    model = tm.UplinkAligner({0: [0, 1]}, 1100, {A: 0, 0x0200: 1}, 4)
+    messages = model.run(events.items)
+    assert model.counters["UL_SECTION_DROP"] == 1
+    assert holders(messages, A, 0) == [(0, 1)] * 4 and {message["eaxc"] for message in messages} == {A}
+    stray = Events()
+    stray.section(2, 0, A, 0)
+    with pytest.raises(ValueError, match="no uplink cell"):
+        tm.UplinkAligner({0: [0, 1]}, 1100, {A: 0}, 4).run(stray.items)
+
+
+def test_combiner_limits_uplink_cells():
+    assert [tm.combine_cycles(lanes) for lanes in range(4, 9)] == [6, 5, 4, 4, 3]
+    assert [tm.uplink_cell_limit(lanes) for lanes in range(4, 9)] == [1, 1, 2, 2, 3]
+    tm.UplinkAligner({0: [0, 1], 1: [2, 3]}, 1100, {}, 6)
+    with pytest.raises(ValueError, match="carries 1"):
+        tm.UplinkAligner({0: [0, 1], 1: [2, 3]}, 1100, {}, 4)
+
+
+def test_register_refusals():
+    registers = tm.RegisterFile(4)
+    assert registers.write(0x040, 0x103)
+    assert not registers.write(0x044, 0x10C)
+    assert registers.values.get(0x044, 0) == 0
+    assert registers.write(0x044, 0x00C)
+    assert not registers.write(0x048, 0x004)
+    assert not registers.write(0x048, 0x100)
+    assert registers.write(0x040, 0x000) and registers.write(0x048, 0x100)
+    assert tm.RegisterFile(6).write(0x040, 0x103) and tm.RegisterFile(8).write(0x040, 0x103)
+    registers = tm.RegisterFile(6)
+    assert registers.write(0x040, 0x103) and registers.write(0x044, 0x10C)
+    assert not registers.write(0x048, 0x100)
+    assert tm.RegisterFile(8).write(0x048, 0x100)
+    assert registers.write(0x080, 0x80000100) and registers.write(0x084, 0x00000100)
+    assert not registers.write(0x088, 0x80010100)
+    assert registers.write(0x080, 0x80000100)
+    assert not registers.write(0x008, 1031) and registers.write(0x008, 1032)
+    for address in (0x000, 0x104, 0x11C, 0x200, 0x300, 0x042, 0x030, 0x180):
+        assert not registers.write(address, 1), hex(address)
+    assert registers.write(0x178, 0x5A5) and registers.write(0x00C, 0x1F)
+
+
+@pytest.mark.parametrize("lanes", [4, 6])
+def test_register_writes(lanes):
+    config = gen_cases.common_config(lanes)
     writes = dict(config.apb_writes())
-    assert writes[0x040] == 0x103 and writes[0x044] == 0x10C and writes[0x048] == 0
+    assert config.refused_writes() == []
+    assert writes[0x040] == 0x103 and writes[0x044] == (0x10C if lanes == 6 else 0x00C) and writes[0x048] == 0
     assert writes[0x080] == 0x80000100 and writes[0x08C] == 0x80010201
     assert writes[0x100] == 1 and writes[0x160] == 1
     assert writes[0x118] == config.ports[0].vlan and writes[0x10C] == config.ports[0].dst >> 32
@@ -496,9 +544,56 @@ def frames_from_bytes(lines):
     return frames
 
 
+def test_package_lanes(tmp_path):
+    package = tmp_path / "thames_pkg.sv"
+    package.write_text("package thames_pkg;\n  localparam int COMBINER_LANES = 4;\nendpackage\n")
+    assert gen_cases.package_lanes(str(package)) == 4
+    for text in ("localparam int COMBINER_LANES = 6;\nlocalparam int COMBINER_LANES=6;\n",):
+        package.write_text(text)
+        assert gen_cases.package_lanes(str(package)) == 6
+    for text in ("localparam int LANES = 4;\n", "localparam int COMBINER_LANES = 4;\nCOMBINER_LANES = 6;\n",
+                 "localparam int COMBINER_LANES = 12;\n", "localparam int COMBINER_LANES = LANES;\n"):
+        package.write_text(text)
+        with pytest.raises(ValueError):
+            gen_cases.package_lanes(str(package))
+
+
+def test_generator_stops_without_lane_count(tmp_path, monkeypatch):
+    package = tmp_path / "thames_pkg.sv"
+    package.write_text("package thames_pkg;\nendpackage\n")
+    monkeypatch.setattr(gen_cases, "PACKAGE", str(package))
+    monkeypatch.setattr(sys, "argv", ["gen_cases.py", "--out", str(tmp_path / "cases")])
+    with pytest.raises(SystemExit, match="COMBINER_LANES"):
+        gen_cases.main()
+    assert not (tmp_path / "cases").exists()
+
+
+def test_refused_configuration_stops_generation():
+    config = gen_cases.common_config(4)
+    config.cell_uplink = [True, True, False, False]
+    with pytest.raises(ValueError, match="refuses 0x044 = 0x0000010c"):
+        gen_cases.Case("refused", config, 1).build()
+
+
+@pytest.mark.parametrize("lanes", [4, 6])
+def test_ul_two_cells(lanes):
+    case = gen_cases.ul_two_cells(lanes)
+    writes = dict(case.config.apb_writes())
+    sent = {parsed.eaxc for _, _, _, parsed in case.streams[3].frames}
+    if lanes == 4:
+        assert writes[0x040] == 0x10F and writes[0x044] == 0 and sent == set(gen_cases.CELL0)
+    else:
+        assert writes[0x040] == 0x103 and writes[0x044] == 0x10C and sent == set(gen_cases.CELL1)
+    counters = case.counters
+    assert counters["UL_MESSAGES"] == (48 if lanes == 4 else 96)
+    assert counters["UL_MISSING"] == counters["UL_LATE"] == counters["UL_SECTION_DROP"] == 0
+    assert case.robust and case.summary["max_pages"] < tm.UL_PAGES
+
+
+@pytest.mark.parametrize("lanes", [4, 6])
 @pytest.mark.parametrize("name", ["dl_basic", "ul_order"])
-def test_generated_case(tmp_path, name):
-    case = gen_cases.SCENARIOS[name]()
+def test_generated_case(tmp_path, name, lanes):
+    case = gen_cases.SCENARIOS[name](lanes)
     case.write(str(tmp_path))
     folder = tmp_path / name
     counts = [int(line, 16) for line in read_hex(folder / "count.hex")]
@@ -558,7 +653,7 @@ def test_generated_case(tmp_path, name):
 
 
 def test_timing_check_catches_interleaving():
-    config = gen_cases.common_config()
+    config = gen_cases.common_config(6)
     streams = [gen_cases.RuStream(config, port, 90 + port) for port in range(4)]
     streams[0].idle(10)
     streams[1].idle(10)

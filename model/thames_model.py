@@ -20,8 +20,6 @@ TX_CREDITS = 16
 UL_ENTRIES = 16
 UL_PAGES = 32
 UL_PAGE_PRBS = 4
-COMBINER_LANES = 6
-COMBINE_CYCLES = -(-24 // COMBINER_LANES)
 MESSAGE_MAX_PRBS = 8
 FRAMER_TIMEOUT = 64
 UL_WINDOW_RESET = 1100
@@ -84,12 +82,21 @@ FIGURES = {
                          "into tx_fifo (limit 12)",
     "dl_words_per_cycle": "du_dl words accepted divided by core_clk cycles, over each burst of back-to-back "
                           "downlink messages (tready is never low out of reset, so this is the DU's own rate)",
-    "ul_prb_cycles": "core_clk cycles per combined PRB with both cells loaded: cycles between the first and last "
-                     "du_ul beat divided by combined PRBs, bounded below by ceil(24 / COMBINER_LANES)",
+    "ul_prb_cycles": "core_clk cycles per combined PRB with the uplink cells loaded: cycles between the first and "
+                     "last du_ul beat divided by combined PRBs, bounded below by combine_cycles(COMBINER_LANES)",
     "ul_window_ns": "largest port skew in ns at which every tag was combined with no port missing "
                     "(1000 from ul_skew, 1050 only if ul_skew_1050 passes)",
 }
-FIGURE_UL_PRB_CYCLES_BOUND = COMBINE_CYCLES
+
+
+# combiner size, COMBINER_LANES being the top's build parameter
+def combine_cycles(lanes):
+    return -(-24 // lanes)
+
+
+def uplink_cell_limit(lanes):
+    # a 25G port delivers a prb every 9.24 core cycles
+    return 924 // (100 * combine_cycles(lanes))
 
 
 # crc-32 of ieee 802.3 (reflected 0x04C11DB7)
@@ -385,7 +392,8 @@ class PortConfig:
 
 
 class Config:
-    def __init__(self):
+    def __init__(self, lanes):
+        self.lanes = lanes
         self.ctrl = CTRL_DL_ENABLE | CTRL_UL_ENABLE
         self.window = UL_WINDOW_RESET
         self.cell_masks = [0, 0, 0, 0]
@@ -436,6 +444,61 @@ class Config:
             writes.append((port_address(port, "PORT_SA_HI"), settings.src >> 32))
             writes.append((port_address(port, "PORT_VLAN"), settings.vlan))
         return writes
+
+    def refused_writes(self):
+        registers = RegisterFile(self.lanes)
+        return [(address, data) for address, data in self.apb_writes() if not registers.write(address, data)]
+
+
+# refusal rules of the register file, from reset
+class RegisterFile:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.values = {}
+
+    @staticmethod
+    def writable(address):
+        if address % 4:
+            return False
+        if REG_CTRL <= address <= REG_UL_TCI:
+            return True
+        if cell_mask_address(0) <= address <= cell_mask_address(3):
+            return True
+        if eaxc_address(0) <= address <= eaxc_address(31):
+            return True
+        if port_address(0, "PORT_CTRL") <= address <= port_address(3, "DL_LATENCY"):
+            return (address - port_address(0, "PORT_CTRL")) % 0x20 not in (PORT_REGS["PORT_STATUS"],
+                                                                           PORT_REGS["DL_LATENCY"])
+        return False
+
+    def refuses(self, address, data):
+        if not self.writable(address):
+            return True
+        if address == REG_UL_WINDOW:
+            return data & 0xFFFF < UL_WINDOW_MIN
+        if cell_mask_address(0) <= address <= cell_mask_address(3):
+            uplink = data >> 8 & 1
+            for cell in range(4):
+                if cell_mask_address(cell) == address:
+                    continue
+                other = self.values.get(cell_mask_address(cell), 0)
+                if other & data & 0xF:
+                    return True
+                uplink += other >> 8 & 1
+            return uplink > uplink_cell_limit(self.lanes)
+        if eaxc_address(0) <= address <= eaxc_address(31) and data >> 31:
+            for index in range(32):
+                other = self.values.get(eaxc_address(index), 0)
+                if eaxc_address(index) != address and other >> 31 and other & 0xFFFF == data & 0xFFFF:
+                    return True
+        return False
+
+    def write(self, address, data):
+        if self.refuses(address, data):
+            return False
+        if address != REG_IRQ_STATUS:
+            self.values[address] = data
+        return True
 
 
 # downlink
@@ -630,8 +693,12 @@ class _Entry:
 # write or refreshed at every write, since the specification leaves it open; choose picks among ready tags.
 class UplinkAligner:
 
-    def __init__(self, cells, window, eaxc_cells, stamp="first", choose=None, result_latency=3):
+    def __init__(self, cells, window, eaxc_cells, lanes, stamp="first", choose=None, result_latency=3):
+        if len(cells) > uplink_cell_limit(lanes):
+            raise ValueError("%d uplink cells, the combiner at %d lanes carries %d" % (
+                len(cells), lanes, uplink_cell_limit(lanes)))
         self.cells = cells
+        self.combine_cycles = combine_cycles(lanes)
         self.port_cell = {port: cell for cell, ports in cells.items() for port in ports}
         self.window = window
         self.eaxc_cells = eaxc_cells
@@ -684,6 +751,13 @@ class UplinkAligner:
                 _, port, kind, data = events[index]
                 index += 1
                 if port not in self.port_cell:
+                    # sections of a cell without uplink are dropped at their record; a port outside every
+                    # uplink cell that sends an eAxC of one has no rule, so it is not modelled
+                    if kind == "record":
+                        if self.eaxc_cells.get(data[1]) in self.cells:
+                            raise ValueError("port %d is in no uplink cell but sends eAxC %04x of cell %d" % (
+                                port, data[1], self.eaxc_cells[data[1]]))
+                        self.counters["UL_SECTION_DROP"] += 1
                     continue
                 if kind == "record":
                     key, eaxc, tag, section_id, start_prb, num_prb = data
@@ -778,9 +852,9 @@ class UplinkAligner:
                     last_combined[eaxc] = tag
                     if missing:
                         self.counters["UL_MISSING"] += 1
-                    busy_until = time + COMBINE_CYCLES
+                    busy_until = time + self.combine_cycles
                     holder_ports = tuple(sorted(entry.port for entry in holders))
-                    results.append((time + COMBINE_CYCLES + self.result_latency, cell, section, tag[4],
+                    results.append((time + self.combine_cycles + self.result_latency, cell, section, tag[4],
                                     holder_ports, value))
                     for port in {entry.port for entry in holders}:
                         retire(port)
