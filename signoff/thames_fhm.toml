@@ -1,0 +1,57 @@
+include = "signoff/thames_fhm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/thames_fhm/synth.v"
+odb = "build/thames_fhm/final.odb"
+gds = "build/thames_fhm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/thames_fhm.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/thames_fhm.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "ru_port"
+lef = "build/ru_port/views/ru_port.lef"
+gds = "build/ru_port/final.gds"
+lib = { slow = "build/ru_port/views/ru_port_slow.lib", typical = "build/ru_port/views/ru_port_typical.lib", fast = "build/ru_port/views/ru_port_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.*"]
+to = ["u_apb_regs.u_*_sync.sync_stage0_reg"]
+reason = "APB request and acknowledge toggles, the core-ready level and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_*", "u_apb_regs.response_*"]
+reason = "held request and response, read only after the toggle that follows them is synchronized"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "apb_presetn"]
+reason = "asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "scan_mode changes only between test modes, with the clocks stopped"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
