@@ -179,6 +179,13 @@ receiver accepts both start positions. The transmit scrambler runs on the read s
 idle blocks sent while the FIFO is empty stay in the scrambler's sequence. If the FIFO runs dry inside a frame, error
 blocks are sent until the frame's end.
 
+A block written into an empty transmit FIFO reaches the lane after a fixed crossing. The write pointer seen by the
+read side trails the write by 3 core_clk cycles, so that it also covers the FCS bytes, and then passes two
+synchronizer stages, the read register and the scrambler's output register. The start block of a frame therefore
+appears on ``ru_tx_block`` more than 3 core_clk plus 3 ru_tx_clk cycles and at most 3 core_clk plus 4 ru_tx_clk
+cycles after the edge that writes frame byte 0 (10.6 to 13.1 ns), one ru_tx_clk cycle later if the first
+synchronizer stage resolves late, and later still by the interframe gap if the previous frame has just ended.
+
 On receive, a block with an invalid sync header or an unknown control type counts in RX_BLOCK_ERRORS while the link
 is up. A frame with a bad FCS, or one cut by a start block, an idle block or the loss of lock, counts in
 RX_FCS_ERRORS and ends its section with a frame error. A frame with fewer PRBs than its numPrbu ends the same way,
