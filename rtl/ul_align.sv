@@ -82,6 +82,7 @@ module ul_align
   // ports
   logic [3:0][15:0]       entry_valid;
   logic [3:0][15:0]       entry_first;
+  logic [3:0][15:0]       entry_promoting;
   logic [3:0][15:0]       entry_avail;
   logic [3:0][15:0]       entry_ended;
   logic [3:0][15:0][4:0]  entry_index;
@@ -114,6 +115,7 @@ module ul_align
       .window          (window),
       .entry_valid     (entry_valid[p]),
       .entry_first     (entry_first[p]),
+      .entry_promoting (entry_promoting[p]),
       .entry_avail     (entry_avail[p]),
       .entry_ended     (entry_ended[p]),
       .entry_index     (entry_index[p]),
@@ -145,6 +147,7 @@ module ul_align
     .eaxc_cell       (eaxc_cell),
     .entry_valid     (entry_valid),
     .entry_first     (entry_first),
+    .entry_promoting (entry_promoting),
     .entry_avail     (entry_avail),
     .entry_ended     (entry_ended),
     .entry_index     (entry_index),

@@ -96,6 +96,13 @@ module ul_framer
     end
   end
 
+  // with a single fill buffer nothing else can take an idle send buffer, so the credit for the next message is
+  // returned while the current one still fills. That one is then copied out in the cycle after it closes, before
+  // the next can land. With several fill buffers the credit returns at the copy.
+  localparam bit EARLY_CREDIT = FILLS == 1;
+
+  logic [FILLS-1:0] credit_held;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_open     <= '0;
@@ -103,6 +110,7 @@ module ul_framer
       close_pending <= '0;
       fill_count    <= '0;
       fill_free     <= '0;
+      credit_held   <= '1;
     end else begin
       fill_free <= '0;
       for (int f = 0; f < FILLS; f++) begin
@@ -133,7 +141,15 @@ module ul_framer
         end
         if (copy && copy_fill == f[$clog2(FILLS+1)-1:0]) begin
           fill_closed[f] <= 1'b0;
-          fill_free[f]   <= 1'b1;
+          fill_free[f]   <= !EARLY_CREDIT;
+        end
+        if (EARLY_CREDIT) begin
+          if (prb_valid && prb_fill == 2'(f) && group_first && prb_first) begin
+            credit_held[f] <= 1'b0;
+          end else if (!credit_held[f] && !send_busy) begin
+            credit_held[f] <= 1'b1;
+            fill_free[f]   <= 1'b1;
+          end
         end
       end
     end

@@ -10,6 +10,7 @@ module ul_match
 
   input  logic [3:0][15:0]       entry_valid,
   input  logic [3:0][15:0]       entry_first,
+  input  logic [3:0][15:0]       entry_promoting,
   input  logic [3:0][15:0]       entry_avail,
   input  logic [3:0][15:0]       entry_ended,
   input  logic [3:0][15:0][4:0]  entry_index,
@@ -45,6 +46,7 @@ module ul_match
   localparam int LANES = COMBINER_LANES;
   localparam int GROUPS = (UL_PRB_COMPONENTS + LANES - 1) / LANES;
   localparam int FILLS = 924 / (100 * GROUPS) > 4 ? 4 : 924 / (100 * GROUPS);
+  localparam int WAIT_WIDTH = $clog2(GROUPS);
 
   // a PRB that does not continue its cell's open message waits while that message still grows, because
   // every message switch costs a send-buffer round trip. A port adds a PRB every 9.24 cycles.
@@ -140,7 +142,7 @@ module ul_match
   logic [3:0][9:0]  fill_prb;
   logic [3:0][6:0]  fill_idle;
 
-  logic [1:0] slot_wait;
+  logic [WAIT_WIDTH-1:0] slot_wait;
 
   // decision signals
   logic       stall;
@@ -171,10 +173,13 @@ module ul_match
   logic             pick_found;
   logic [1:0]       pick_port;
 
+  // an entry about to become the first of its eAxC is offered a cycle early, so a section that follows a
+  // finished one of the same eAxC keeps the issue rate. The look stage checks it again.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       logic [4:0] choice;
-      candidates[q] = entry_valid[q] & entry_first[q] & entry_avail[q] & {16{port_active[q]}};
+      candidates[q] = entry_valid[q] & (entry_first[q] | entry_promoting[q]) & entry_avail[q]
+                      & {16{port_active[q]}};
       choice        = round_robin(candidates[q], entry_pointer[q]);
       port_found[q] = choice[4];
       port_pick[q]  = choice[3:0];
@@ -407,8 +412,8 @@ module ul_match
            && fill_prb[fill] + 10'd1 == compare_tag_prb;
     can_take     = continues || (!fill_open[fill] && fill_credit[fill]);
     go           = ready && fill_ok && !squash_all;
-    issue        = go && can_take && slot_wait == 2'd0;
-    stall        = go && can_take && slot_wait != 2'd0;
+    issue        = go && can_take && slot_wait == '0;
+    stall        = go && can_take && slot_wait != '0;
     close_now    = go && !can_take && fill_open[fill] && fill_idle[fill] >= HOLD_CYCLES;
     discard      = (late_now || (ready && !fill_ok)) && !squash_all;
     act          = issue || discard;
@@ -441,9 +446,9 @@ module ul_match
       ev_missing    <= issue && needed != 4'd0;
 
       if (issue) begin
-        slot_wait <= 2'(GROUPS - 1);
-      end else if (slot_wait != 2'd0) begin
-        slot_wait <= slot_wait - 2'd1;
+        slot_wait <= WAIT_WIDTH'(GROUPS - 1);
+      end else if (slot_wait != '0) begin
+        slot_wait <= slot_wait - WAIT_WIDTH'(1);
       end
 
       issue_holders   <= holders;

@@ -20,6 +20,7 @@ module ul_port_store
 
   output logic [15:0]       entry_valid,
   output logic [15:0]       entry_first,
+  output logic [15:0]       entry_promoting,
   output logic [15:0]       entry_avail,
   output logic [15:0]       entry_ended,
   output logic [15:0][4:0]  entry_index,
@@ -239,6 +240,18 @@ module ul_port_store
       if (!valid[e]) begin
         free_found = 1'b1;
         free_entry = e[3:0];
+      end
+    end
+  end
+
+  // entries promoted in the next cycle, because the first entry before them has handed out its last PRB
+  logic [15:0] promoting;
+
+  always_comb begin
+    promoting = '0;
+    for (int e = 0; e < 16; e++) begin
+      if (valid[e] && first[e] && ended[e] && !avail[e] && has_next[e]) begin
+        promoting[next_entry[e]] = 1'b1;
       end
     end
   end
@@ -774,6 +787,7 @@ module ul_port_store
   // view for the matcher
   assign entry_valid     = valid & ~dead;
   assign entry_first     = first;
+  assign entry_promoting = promoting;
   assign entry_avail     = avail;
   assign entry_ended     = ended;
   assign entry_index     = index;
