@@ -13,6 +13,9 @@ module thames_tb;
   localparam int EXPB_MAX = 4 * DLX_DEPTH;
   localparam int ULF_MAX = 65536;
   localparam int MAX_UL_CELLS = 924 / (100 * ((24 + thames_pkg::COMBINER_LANES - 1) / thames_pkg::COMBINER_LANES));
+  // start block after the latency register's edge (one core cycle after the FIFO write): over 2 core and 3 tx
+  // cycles, at most 2 core and 5 tx cycles with a late synchronizer and an idle block still going out
+  localparam int TX_CROSSING_MIN = 3;
   localparam int TX_CROSSING_MAX = 5;
 
   // clocks and resets
@@ -1873,9 +1876,11 @@ module thames_tb;
     latency_checked++;
     if (int'(data[7:0]) > latency_max)
       latency_max = int'(data[7:0]);
-    if (crossing <= tx_period - 0.001 || crossing > TX_CROSSING_MAX * tx_period + 0.001)
+    if (crossing <= 2.0 * core_period + TX_CROSSING_MIN * tx_period - 0.001 ||
+        crossing > 2.0 * core_period + TX_CROSSING_MAX * tx_period + 0.001)
       error($sformatf("port %0d: DL_LATENCY %0d cycles, but the start block left %0.3f ns after that (allowed %0.2f to %0.2f)",
-                      port, data[7:0], crossing, tx_period, TX_CROSSING_MAX * tx_period));
+                      port, data[7:0], crossing, 2.0 * core_period + TX_CROSSING_MIN * tx_period,
+                      2.0 * core_period + TX_CROSSING_MAX * tx_period));
     if (data[15:8] < data[7:0])
       error($sformatf("port %0d: DL_LATENCY largest %0d below last %0d", port, data[15:8], data[7:0]));
   endtask
