@@ -22,3 +22,6 @@ PRB, within the specification's goal of 6, and limits the design to one uplink c
 
 The size check allows 1.5 times the specification's planned 38,000 cells, or 57,000. The top misses it at every
 setting; the item stands in signoff/pending with its figure.
+
+After the uplink fixes that followed (the issue-spacing counter and the early credit of the single filling
+buffer), the same synthesis gives 96,535 cells and 14,008 um2 at 4 lanes.
