@@ -1,0 +1,103 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDARY:
+
+THREADS ?= 8
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export FLOW_HOME THREADS PYTHON_EXE
+export TMPDIR := /tmp
+
+LEVELS := ru_port thames_fhm
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# flow constraints of each level
+SDC_ru_port ?= flow/constraints/ru_port.sdc
+SDC_thames_fhm ?= flow/constraints/thames_fhm.sdc
+
+# the top reads the partition's abstract from this stage; early top runs may take it from cts, never from
+# a database without its clock trees, whose model carries the unbuffered clock nets (1.2 to 2.6 ns)
+ABSTRACT_FROM ?= final
+PICTURE_STAGE ?= placed
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS := yosys
+
+.PHONY: all ci signoff FORCE
+all: thames_fhm-final
+
+# every level to GDS from the partition's final views, then sign-off of each level
+signoff: all
+	signoff run signoff/ru_port.toml
+	signoff run signoff/thames_fhm.toml
+
+# flow through global placement of the partition
+ci: ru_port-gplace
+
+# content stamp of a stage's inputs: rewritten, and so newer, only when a hash changes
+# $(1) level, $(2) stage, $(3) inputs
+define stamp
+$(BUILD)/$(1)/$(2).hash: FORCE $(filter $(BUILD)/%,$(3))
+	@mkdir -p $$(@D)
+	@sha256sum $(3) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+# $(1) level, $(2) stage, $(3) product, $(4) inputs
+define openroad_stage
+$(call stamp,$(1),$(2),$(4))
+$(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(2).hash
+	cd $(CURDIR) && LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
+	  BLOCK_VIEWS=$(BUILD)/ru_port/views \
+	  $(OPENROAD) flow/lib/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log > /dev/null
+$(1)-$(2): $(BUILD)/$(1)/$(3)
+.PHONY: $(1)-$(2)
+endef
+
+# per level: sources, stages and their inputs
+define level
+RTL_FILES_$(1) ?= $(RTL)
+
+$(call stamp,$(1),synth,flow/lib/synth.tcl flow/synth/$(1).tcl $$(RTL_FILES_$(1)))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$$(RTL_FILES_$(1))" \
+	  $(YOSYS) -c flow/lib/synth.tcl -l $(BUILD)/$(1)/synth.log > /dev/null
+$(1)-synth: $(BUILD)/$(1)/synth.v
+.PHONY: $(1)-synth
+
+$(call openroad_stage,$(1),floorplan,floorplan.odb,$(COMMON_$(1)) $(BUILD)/$(1)/synth.v flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan.tcl flow/$(1)/floorplan.tcl)
+$(call openroad_stage,$(1),gplace,gplace.odb,$(COMMON_$(1)) $(BUILD)/$(1)/floorplan.odb flow/lib/gplace.tcl flow/lib/scan.tcl)
+$(call openroad_stage,$(1),place,placed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/gplace.odb flow/lib/place.tcl)
+$(call openroad_stage,$(1),cts,cts.odb,$(COMMON_$(1)) $(BUILD)/$(1)/placed.odb flow/lib/cts.tcl flow/$(1)/clock.tcl)
+$(call openroad_stage,$(1),route,routed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/cts.odb flow/lib/route.tcl)
+$(call openroad_stage,$(1),eco,eco.odb,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/$(1)/eco.tcl)
+$(call openroad_stage,$(1),final,final.odb,$(COMMON_$(1)) $(BUILD)/$(1)/eco.odb flow/lib/final.tcl flow/lib/stream.py)
+
+# layout picture of a stage's database, units in colour
+$(1)-picture:
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PICTURE_STAGE=$(PICTURE_STAGE) \
+	  $(OPENROAD) flow/lib/picture.tcl 2>&1 | tee $(BUILD)/$(1)/picture.log > /dev/null
+.PHONY: $(1)-picture
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# abstract of the partition, one session a corner
+VIEWS_thames_fhm := $(BUILD)/ru_port/views/ru_port.lef $(BUILD)/ru_port/views/ru_port_slow.lib $(BUILD)/ru_port/views/ru_port_fast.lib
+
+$(foreach name,$(LEVELS),$(eval COMMON_$(name) := flow/lib/open.tcl flow/lib/check.tcl flow/lib/report.tcl flow/$(name)/setup.tcl $(SDC_$(name)) $(VIEWS_$(name))))
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+$(eval $(call stamp,ru_port,views,flow/lib/open.tcl flow/lib/check.tcl flow/lib/views.tcl flow/ru_port/setup.tcl $(SDC_ru_port) $(BUILD)/ru_port/$(ABSTRACT_FROM).odb))
+$(VIEWS_thames_fhm) $(BUILD)/ru_port/views/ru_port_typical.lib &: $(BUILD)/ru_port/views.hash
+	mkdir -p $(BUILD)/ru_port/views
+	for corner in slow typical fast; do \
+	  LEVEL=ru_port STAGE=views BUILD_DIR=$(BUILD)/ru_port SDC_FILE=$(SDC_ru_port) VIEW_CORNER=$$corner \
+	    DATABASE=$(BUILD)/ru_port/$(ABSTRACT_FROM).odb \
+	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD)/ru_port/views_$$corner.log > /dev/null || exit 1; \
+	done
+	if [ -f $(BUILD)/ru_port/$(ABSTRACT_FROM).gds ]; then cp $(BUILD)/ru_port/$(ABSTRACT_FROM).gds $(BUILD)/ru_port/views/ru_port.gds; fi
+ru_port-views: $(VIEWS_thames_fhm)
+.PHONY: ru_port-views

@@ -1,0 +1,89 @@
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc place_fixed {pattern x y orient} {
+  set matches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "floorplan: $pattern matches [llength $matches] instances"
+  }
+  set inst [lindex $matches 0]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+# partitions in a row 5.4 um above the south edge (one strap pitch, so their M6 straps meet the top's M8),
+# 12 um apart and centred
+set partition_width 53.514
+set partition_height 107.19
+set partition_y 5.4
+set channel 12.0
+set row_width [expr {4 * $partition_width + 3 * $channel}]
+set partition_x0 [expr {round(($die_width - $row_width) / 2 * 1000) / 1000.0}]
+for {set port 0} {$port < 4} {incr port} {
+  set x($port) [expr {$partition_x0 + $port * ($partition_width + $channel)}]
+  place_fixed u_port$port $x($port) $partition_y R0
+}
+
+# macro band above the band of alignment write registers. Banks face their pins (west edge in R0) to a
+# logic channel in mirrored pairs: port 0 and 1, the downlink pairs either side of the centre, port 2 and 3.
+set bank_y 122.0
+set bank_width 16.72
+set pair_channel 12.0
+set back_gap 4.0
+set centre [expr {$die_width / 2}]
+set downlink_x(1) [expr {$centre - $back_gap / 2 - $bank_width}]
+set downlink_x(0) [expr {$downlink_x(1) - $pair_channel - $bank_width}]
+set downlink_x(2) [expr {$centre + $back_gap / 2}]
+set downlink_x(3) [expr {$downlink_x(2) + $bank_width + $pair_channel}]
+set align_x(1) [expr {$downlink_x(0) - $back_gap - $bank_width}]
+set align_x(0) [expr {$align_x(1) - $pair_channel - $bank_width}]
+set align_x(2) [expr {$downlink_x(3) + $bank_width + $back_gap}]
+set align_x(3) [expr {$align_x(2) + $bank_width + $pair_channel}]
+foreach bank {0 1 2 3} orient {MY R0 MY R0} {
+  place_fixed "u_dl_buffer.g_bank?$bank?.*u_macro" [format %.3f $downlink_x($bank)] $bank_y $orient
+}
+foreach port {0 1 2 3} orient {MY R0 MY R0} {
+  place_fixed "u_ul_align.g_port?$port?.*u_bank_even.u_macro" [format %.3f $align_x($port)] $bank_y $orient
+  place_fixed "u_ul_align.g_port?$port?.*u_bank_odd.u_macro" [format %.3f $align_x($port)] [expr {$bank_y + 43.0}] $orient
+}
+
+# pins: DU stream and core_clk north, APB, resets and test west, lanes south under their partition
+set_io_pin_constraint -region top:40-250 -pin_names [port_names {du_* core_clk}]
+set_io_pin_constraint -region left:120-240 -pin_names [port_names {apb_* core_rst_n}]
+set_io_pin_constraint -region left:20-120 -pin_names [port_names {scan_* }]
+for {set port 0} {$port < 4} {incr port} {
+  set left [expr {$x($port) + 2}]
+  set right [expr {$x($port) + $partition_width - 2}]
+  set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $left $right] \
+    -pin_names [port_names "ru_rx_block$port ru_rx_clk$port ru_tx_block$port"]
+}
+set middle [expr {$x(1) + $partition_width}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle + 4}] [expr {$middle + $channel - 4}]] \
+  -pin_names [port_names ru_tx_clk]
+
+# A third of the M7 tracks stays free for the chip's own routes: obstructions 2.048 um wide (32 tracks)
+# every 6.144 um over the whole die, made after the power grid so that its via stacks to M8 are unaffected.
+proc after_power_grid {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set die [$block getDieArea]
+  set width [ord::microns_to_dbu 2.048]
+  set pitch [ord::microns_to_dbu 6.144]
+  set count 0
+  for {set x [expr {[$die xMin] + [ord::microns_to_dbu 0.016]}]} {$x + $width <= [$die xMax]} {incr x $pitch} {
+    odb::dbObstruction_create $block $layer $x [$die yMin] [expr {$x + $width}] [$die yMax]
+    incr count
+  }
+  puts "floorplan: $count M7 obstructions keep a third of the tracks free"
+}

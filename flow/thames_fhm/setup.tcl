@@ -1,0 +1,45 @@
+set design thames_fhm
+set vts {L R SL}
+set macros {fakeram_256x128 fakeram_256x64}
+set blocks {ru_port}
+
+# floorplan, sized from the first synthesis (14,995 um2 of top cells)
+set utilization {}
+set aspect {}
+set core_margin {1.08 1.08}
+set die_width 289.98
+set die_height 245.16
+
+# placement
+set place_density 0.62
+set max_routing_layer M7
+set pin_layers {M4 M5}
+
+# power grid: layer, width, spacing, pitch, offset. M8 repeats the partition's M6 straps, so over a
+# partition placed 5.4 um above the core's edge the two meet in stacked vias through M7. The top's own M5
+# straps join M8 directly, which keeps M6 and M7 free for signals outside the partitions.
+set straps {
+  M5 0.12  0.072 5.4  0.3
+  M8 0.288 0.096 5.4  0.513
+  M9 1.6   0.4   10.8 2.0
+}
+set strap_connects {
+  M2 M5 {}
+  M5 M8 0.078
+  M8 M9 0.114
+}
+set grid_pin_layer M9
+set macro_grids {
+  {fakeram_256x128 fakeram_256x64} {2 2 2 2} {M4 M5 {}}
+  {ru_port} {0 0 0 0} {M6 M8 0.078}
+}
+
+# scan chains: three on core_clk and one on apb_clk; the partitions' chains pass through
+set scan_chains {
+  core_clk scan_in[0] scan_out[0]
+  core_clk scan_in[1] scan_out[1]
+  core_clk scan_in[2] scan_out[2]
+  apb_clk  scan_in[3] scan_out[3]
+}
+set scan_enable scan_en
+set sync_first_stage {*sync_stage0_reg*}

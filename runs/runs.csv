@@ -1,0 +1,15 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,utilization_pct,note
+r01,ru_port,synth,,,,,,3187.4,21530,,first synthesis of the complete partition
+r02,thames_fhm,synth,,,,,,14994.6,101595,,first synthesis of the top; partitions and SRAMs as black boxes
+r03,ru_port,place,-599.4,-68771.4,-59.8,,,3759.8,22614,68.2,early RTL copy; crc32_step in serial form; scan enable chained by the resizer
+r04,ru_port,place,145.2,0.0,-59.8,,,3564.6,20554,64.7,crc32_step as parity per bit; scan enable tree by tiles
+r05,ru_port,cts,-71.8,-282.0,-311.7,,,,,,stopped by RSZ-0060 after 4563 hold buffers
+r06,ru_port,cts,-207.3,-858.8,2.2,,,4401.7,26168,79.9,4502 HB4xp67 hold buffers; repair allowed to break setup
+r07,ru_port,gplace,,,,,,,,,checks seen failing on bad input: unmatched constraint, unconstrained endpoint, open supply, overlapping macro
+r08,ru_port,place,174.0,0.0,-59.9,,,3531.7,20234,64.1,scan enable tree made in the database; SLVT 9.8%
+r09,ru_port,cts,-141.7,-1167.0,5.6,,,4280.2,27744,77.7,HB1xp67 only; 6406 hold buffers; core_clk skew 83 to 104 ps
+r10,ru_port,route,,,,38,,,,,global route stopped with GRT-0116 at 25% capacity reserve; 34% of tracks used; overflow at the south pin edge
+r11,ru_port,groute,-479.5,-3747.2,15.2,0,,4280.2,27744,77.7,global route of the r09 tree at 15% capacity reserve; detailed route stopped by hand at 60% of its first pass
+r12,thames_fhm,gplace,-879.8,-659815.8,-1175.3,,,16615.0,101460,46.5,partition views from its placed database; check_setup failed
+r13,thames_fhm,gplace,-521.6,-74170.2,-31.6,,,16615.0,101460,46.5,same placement timed with partition views from its clock-tree database
+r14,thames_fhm,place,-346.2,-10615.2,-31.6,,,16633.7,101508,46.5,scratch session on the r12 placement: views from the partition's clock-tree database; three repair passes; legal placement
