@@ -91,7 +91,6 @@ module apb_regs #(
   logic        irq_level;
   logic        refused;
   logic        execute;
-  logic        execute_write;
   logic        execute_error;
   logic [31:0] execute_data;
 
@@ -340,6 +339,7 @@ module apb_regs #(
   logic [3:0]  uplink_cells;
   logic [2:0]  uplink_count;
   logic [31:0] id_match;
+  logic        write_allowed;
 
   always_comb begin
     other_masks  = '0;
@@ -356,46 +356,37 @@ module apb_regs #(
     end
   end
 
+  always_comb begin
+    if (cell_hit) begin
+      refused = (capture_wdata[3:0] & other_masks) != 4'd0 || uplink_count > UL_CELLS_MAX[2:0];
+    end else if (eaxc_hit) begin
+      refused = capture_wdata[31] && id_match != 32'd0;
+    end else if (misc_hit) begin
+      refused = capture_addr[5:2] == 4'd2 && capture_wdata[15:0] < UL_WINDOW_MIN;
+    end else begin
+      refused = 1'b0;
+    end
+    write_allowed = capture_write && capture_mapped && !capture_read_only && !refused;
+  end
+
   // decode stage registers
-  logic [2:0]  decode_area;
-  logic        decode_mapped;
-  logic        decode_read_only;
-  logic        decode_write;
+  logic        decode_error;
   logic [31:0] decode_wdata;
   logic [1:0]  decode_port;
   logic [2:0]  decode_port_reg;
   logic [1:0]  decode_cell;
   logic [4:0]  decode_entry;
   logic [3:0]  decode_misc;
-  logic        decode_cell_refused;
-  logic        decode_window_refused;
-  logic        decode_eaxc_valid;
-  logic [31:0] decode_id_match;
+  logic        decode_misc_write;
+  logic        decode_cell_write;
+  logic        decode_eaxc_write;
+  logic        decode_port_write;
   logic        decode_count_read;
   logic [5:0]  decode_counter;
 
-  localparam logic [2:0] AREA_MISC = 3'd0;
-  localparam logic [2:0] AREA_CELL = 3'd1;
-  localparam logic [2:0] AREA_EAXC = 3'd2;
-  localparam logic [2:0] AREA_PORT = 3'd3;
-  localparam logic [2:0] AREA_COUNT = 3'd4;
-
   always_ff @(posedge core_clk) begin
     if (capture_valid) begin
-      if (cell_hit) begin
-        decode_area <= AREA_CELL;
-      end else if (eaxc_hit) begin
-        decode_area <= AREA_EAXC;
-      end else if (port_hit) begin
-        decode_area <= AREA_PORT;
-      end else if (count_hit || port_count_hit) begin
-        decode_area <= AREA_COUNT;
-      end else begin
-        decode_area <= AREA_MISC;
-      end
-      decode_mapped           <= capture_mapped;
-      decode_read_only        <= capture_read_only;
-      decode_write            <= capture_write;
+      decode_error            <= !capture_mapped || (capture_write && (capture_read_only || refused));
       decode_wdata            <= capture_wdata;
       decode_port             <= capture_port;
       decode_port_reg         <= capture_port_reg;
@@ -403,10 +394,10 @@ module apb_regs #(
       decode_entry            <= capture_entry;
       decode_misc             <= capture_addr[5:2];
       decode_read_value       <= read_value;
-      decode_cell_refused     <= (capture_wdata[3:0] & other_masks) != 4'd0 || uplink_count > UL_CELLS_MAX[2:0];
-      decode_window_refused   <= capture_wdata[15:0] < UL_WINDOW_MIN;
-      decode_eaxc_valid       <= capture_wdata[31];
-      decode_id_match         <= id_match;
+      decode_misc_write       <= write_allowed && !cell_hit && !eaxc_hit && !port_hit;
+      decode_cell_write       <= write_allowed && cell_hit;
+      decode_eaxc_write       <= write_allowed && eaxc_hit;
+      decode_port_write       <= write_allowed && port_hit;
       decode_count_read       <= (count_hit || port_count_hit) && !capture_write;
       decode_counter          <= capture_counter;
     end
@@ -414,15 +405,8 @@ module apb_regs #(
 
   // execute stage
   always_comb begin
-    case (decode_area)
-      AREA_CELL:       refused = decode_cell_refused;
-      AREA_EAXC:       refused = decode_eaxc_valid && decode_id_match != 32'd0;
-      AREA_MISC:       refused = decode_misc == 4'd2 && decode_window_refused;
-      default:         refused = 1'b0;
-    endcase
     execute       = decode_valid && (!decode_count_read || counter_at_head == decode_counter);
-    execute_write = execute && decode_write && decode_mapped && !decode_read_only && !refused;
-    execute_error = !decode_mapped || (decode_write && (decode_read_only || refused));
+    execute_error = decode_error;
     execute_data  = decode_count_read ? {head_high, count_low[decode_counter]} : decode_read_value;
   end
 
@@ -435,10 +419,12 @@ module apb_regs #(
   logic        port_write;
   logic [31:0] write_data;
 
-  assign misc_write = execute_write && decode_area == AREA_MISC;
-  assign cell_write = execute_write && decode_area == AREA_CELL;
-  assign eaxc_write = execute_write && decode_area == AREA_EAXC;
-  assign port_write = execute_write && decode_area == AREA_PORT;
+  // Refusals are settled in the decode stage and a write never waits for the counter ring, so each
+  // write enable is one gate from the decode registers.
+  assign misc_write = decode_valid && decode_misc_write;
+  assign cell_write = decode_valid && decode_cell_write;
+  assign eaxc_write = decode_valid && decode_eaxc_write;
+  assign port_write = decode_valid && decode_port_write;
   assign write_data = core_rst ? 32'd0 : decode_wdata;
 
   always_ff @(posedge core_clk) begin
