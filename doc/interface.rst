@@ -188,8 +188,9 @@ synchronizer stage resolves late, and later still by the interframe gap if the p
 
 On receive, a block with an invalid sync header or an unknown control type counts in RX_BLOCK_ERRORS while the link
 is up. A frame with a bad FCS, or one cut by a start block, an idle block or the loss of lock, counts in
-RX_FCS_ERRORS and ends its section with a frame error. A frame with fewer PRBs than its numPrbu ends the same way,
-and bytes after the last PRB are ignored.
+RX_FCS_ERRORS and ends its section with a frame error. A frame that ends after its section record has been sent
+but before its last PRB ends its section with a frame error too, and counts in RX_FCS_ERRORS only if its FCS is
+bad. Bytes after the last PRB are ignored.
 
 Downlink
 --------
@@ -364,6 +365,7 @@ register written during traffic                   the write takes effect in the 
 eAxC entry written while its frame is classified  a frame whose lookup cycle precedes the write keeps the old entry
 cell mask written inside a message                applies from the cell's next message start
 DU writer and a reader on one bank                the writer has priority; the reader waits one cycle
+two cells' readers on one bank                    the turn rotates every cycle; the other reader waits
 combiner and a port's writer on one bank          the combiner has priority; the writer's buffer holds the word
 one tag delivered by several ports                combined once; a later copy is discarded (UL_LATE)
 two cells' PRBs ready in one cycle                taken in turn; the order is free

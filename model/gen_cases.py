@@ -189,7 +189,8 @@ class RuStream:
         return settings.src, settings.dst, 0xA000 | settings.vlan
 
     def section(self, eaxc, symbol, section_id, start_prb, num_prb, suppress=False, corrupt_byte=None,
-                corrupt_frame_bit=None, comp_header=tm.COMP_HEADER_BFP9, prb_bytes=tm.PRB_BYTES):
+                corrupt_frame_bit=None, comp_header=tm.COMP_HEADER_BFP9, prb_bytes=tm.PRB_BYTES, size_error=0,
+                cut_to=None, lane=None):
         count = self.seq.get(eaxc, 0)
         self.seq[eaxc] = count + 1
         prbs = [random_prb(self.rng) for _ in range(num_prb)]
@@ -200,22 +201,28 @@ class RuStream:
         tag = tm.tag_of_symbol(symbol)
         body = tm.uplane_body(0, tag, section_id, start_prb, num_prb, comp_header, data)
         dst, src, tci = self.header()
-        frame = tm.ecpri_frame(dst, src, tci, eaxc, tm.seq_id(count), body)
+        frame = tm.ecpri_frame(dst, src, tci, eaxc, tm.seq_id(count), body,
+                               payload_size=4 + len(body) + size_error)
+        if cut_to is not None:
+            frame = frame[:cut_to]
         wire = bytearray(frame + tm.fcs_bytes(frame))
+        # a runt whose FCS bytes would pass for the rest of its header has no unambiguous outcome
+        if cut_to is not None and cut_to < tm.HEADER_BYTES and tm.parse_ul(bytes(wire) + bytes(8)).status != "drop":
+            raise ValueError("port %d: runt of %d bytes reads as a whole header with its FCS" % (self.port, cut_to))
         if corrupt_byte is not None:
             wire[corrupt_byte] ^= 0x10
         if corrupt_frame_bit is not None:
             wire[27] ^= 1 << corrupt_frame_bit
-        self.put(bytes(wire), suppress)
+        self.put(bytes(wire), suppress, lane)
 
-    def other(self, length, ethertype=0x88F7):
+    def other(self, length, ethertype=0x88F7, lane=None):
         dst, src, tci = self.header()
         frame = (tm.mac_bytes(dst) + tm.mac_bytes(src) + tm.TPID.to_bytes(2, "big") + tci.to_bytes(2, "big")
                  + ethertype.to_bytes(2, "big") + bytes(self.rng.getrandbits(8) for _ in range(length - 18)))
-        self.put(frame + tm.fcs_bytes(frame))
+        self.put(frame + tm.fcs_bytes(frame), lane=lane)
 
-    def put(self, wire, suppress=False):
-        positions = self.lane.frame(wire, suppress)
+    def put(self, wire, suppress=False, lane=None):
+        positions = self.lane.frame(wire, suppress, lane)
         if not suppress:
             self.frames.append((len(self.frames), positions, wire, tm.parse_ul(wire)))
 
@@ -543,9 +550,9 @@ def ul_order(lanes):
     second.idle(LEAD_BLOCKS + lag)
     a, b = CELL0
 
-    def both(symbol, eaxc, options=None):
+    def both(symbol, eaxc, options=None, num_prb=8, lane=None):
         for stream in (first, second):
-            stream.section(eaxc, symbol, 0x040, 0, 8, **((options or {}).get(stream.port, {})))
+            stream.section(eaxc, symbol, 0x040, 0, num_prb, lane=lane, **((options or {}).get(stream.port, {})))
 
     def gap(blocks=160):
         first.idle(blocks)
@@ -553,6 +560,10 @@ def ul_order(lanes):
 
     # symbols run across the frame wrap 255 to 0
     symbol = 256 * 280 - 3
+
+    # the first frame after the port reset ends inside its header
+    both(symbol - 8, a, {0: {"cut_to": 20}, 1: {"cut_to": 29}})
+    gap()
 
     # finding 4: eAxC order swapped between ports
     for _ in range(3):
@@ -589,6 +600,37 @@ def ul_order(lanes):
     for length in range(60, 68):
         first.other(length)
         second.other(length)
+    gap()
+
+    # runts cut inside the header of the message before them, in both start lanes
+    for length in (8, 14, 19, 24, 27, 29, 30, 31, 32, 33, 34):
+        for lane in (0, 4):
+            both(symbol, a)
+            both(symbol + 1, a, {0: {"cut_to": length}, 1: {"cut_to": length}}, lane=lane)
+            symbol += 1
+    both(symbol, b)
+    symbol += 1
+    gap()
+
+    # a payload size that disagrees with numPrbu drops the message at port 1
+    both(symbol, a)
+    both(symbol, b)
+    both(symbol + 1, a, {1: {"size_error": 28}})
+    both(symbol + 1, b, {1: {"size_error": -1}})
+    both(symbol + 2, a)
+    gap()
+    both(symbol + 2, b)
+    symbol += 3
+    gap()
+
+    # lane-4 starts before messages of every length class
+    for num_prb in (1, 2, 3, 5, 7):
+        both(symbol, a, num_prb=num_prb, lane=4)
+        both(symbol, b, num_prb=num_prb, lane=0)
+        symbol += 1
+    for length in range(60, 68):
+        first.other(length, lane=4)
+        second.other(length, lane=4)
     gap()
 
     # FCS error on the leading port

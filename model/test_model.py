@@ -115,6 +115,26 @@ def test_start_block_layout():
     assert positions[0] == 2 and positions[7] == 2 and positions[8] == 3
 
 
+def test_forced_start_lane_keeps_the_gap():
+    encoder = tm.LaneEncoder(6)
+    encoder.idle(2)
+    frames = []
+    for lane in (4, 4, 0, 4, 0, 0):
+        body = bytes(range(61 + len(frames)))
+        frames.append(body + tm.fcs_bytes(body))
+        first = len(encoder.blocks)
+        encoder.frame(frames[-1], lane=lane)
+        start = tm.Scrambler(encoder.blocks[first - 1] >> 2).descramble(encoder.blocks[first] >> 2)
+        while start & 0xFF == tm.BLOCK_IDLE:
+            first += 1
+            start = tm.Scrambler(encoder.blocks[first - 1] >> 2).descramble(encoder.blocks[first] >> 2)
+        assert start & 0xFF == (tm.BLOCK_START4 if lane == 4 else tm.BLOCK_START0)
+    encoder.idle(1)
+    decoded, gaps, errors = tm.decode_lane(encoder.blocks[1:], encoder.blocks[0] >> 2)
+    assert errors == 0 and decoded == frames
+    assert min(gaps) >= tm.MIN_IDLE_CHARACTERS
+
+
 def test_decoder_reports_bad_sync_header():
     encoder = tm.LaneEncoder(5)
     encoder.idle(4)
@@ -277,6 +297,25 @@ def test_uplink_parse_and_drop_rules():
     damaged = bytearray(ul_frame())
     damaged[40] ^= 1
     assert tm.parse_ul(bytes(damaged)).status == "fcs"
+    whole = ul_frame()[:-4]
+    for length in (8, 30, 34):
+        runt = whole[:length] + tm.fcs_bytes(whole[:length])
+        assert tm.parse_ul(runt).reason == "short"
+
+
+def test_runts_and_size_errors_of_the_generator():
+    config = gen_cases.common_config(6)
+    stream = gen_cases.RuStream(config, 0, 3)
+    stream.idle(10)
+    stream.section(A, 5, 1, 0, 8)
+    stream.section(A, 6, 1, 0, 8, cut_to=29, lane=4)
+    stream.section(A, 7, 1, 0, 8, size_error=28, lane=0)
+    stream.section(A, 8, 1, 0, 8, size_error=-1)
+    parsed = [frame[3] for frame in stream.frames]
+    assert [item.status for item in parsed] == ["good", "drop", "drop", "drop"]
+    assert [item.reason for item in parsed[1:]] == ["short", "payload size", "payload size"]
+    assert len(stream.frames[1][2]) == 29 + 4 and tm.fcs_good(stream.frames[1][2])
+    assert stream.counters()["RX_FORMAT_DROPS"] == 3
 
 
 def test_tag_order_wraps_modulo_256():
@@ -628,10 +667,13 @@ def test_generated_case(tmp_path, name, lanes):
         assert sum(counters[tm.port_counter_address(port, "TX_FRAMES")] for port in range(4)) == \
             counters[tm.COUNTERS["DL_FRAMES"]]
     else:
-        assert counters[tm.COUNTERS["UL_MISSING"]] == 40
+        # two messages of 8 prbs that port 1 drops for their payload size come on top of the other parts' 40
+        assert counters[tm.COUNTERS["UL_MISSING"]] == 40 + 16
         assert counters[tm.COUNTERS["UL_LATE"]] == 8
         assert counters[tm.COUNTERS["UL_FCS_DISCARD"]] == 2
-        assert counters[tm.port_counter_address(1, "RX_FORMAT_DROPS")] == 9
+        # runts: one first after reset and 11 lengths in two start lanes; 16 other frames in two lane sets
+        assert counters[tm.port_counter_address(0, "RX_FORMAT_DROPS")] == 1 + 22 + 16
+        assert counters[tm.port_counter_address(1, "RX_FORMAT_DROPS")] == 1 + 22 + 16 + 1 + 2
         beats = [int(line, 16) for line in read_hex(folder / "ul_exp.hex")]
         sequences = {}
         position = 0

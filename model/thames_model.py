@@ -190,8 +190,11 @@ class LaneEncoder:
     def pad_to(self, block_count):
         self.idle(max(0, block_count - len(self.blocks)))
 
-    def frame(self, body, suppress=False):
-        while True:
+    def frame(self, body, suppress=False, lane=None):
+        # a forced start lane keeps the gap of at least 12 idle characters
+        while lane is not None and self.idle_characters + (4 if lane == 4 else 0) < MIN_IDLE_CHARACTERS:
+            self.idle(1)
+        while lane is None:
             if self.idle_characters >= MIN_IDLE_CHARACTERS:
                 lane = 0
                 if self.after_gap:

@@ -1258,7 +1258,7 @@ module thames_tb;
     uplink_source_frames[port]++;
     if (fcs_state(lane) != 0)
       uplink_source_fcs[port]++;
-    if (length < 40 + 28 || {dec_buffer[lane][12], dec_buffer[lane][13]} != 16'h8100 ||
+    if (length < 36 + 4 || {dec_buffer[lane][12], dec_buffer[lane][13]} != 16'h8100 ||
         {dec_buffer[lane][16], dec_buffer[lane][17]} != 16'hAEFE || dec_buffer[lane][18][7:4] != 1 ||
         dec_buffer[lane][19] != 0 || dec_buffer[lane][26][7] != 0 || dec_buffer[lane][34] != 8'h91) begin
       uplink_source_format[port]++;
@@ -1268,10 +1268,14 @@ module thames_tb;
     section = {dec_buffer[lane][30], dec_buffer[lane][31], dec_buffer[lane][32], dec_buffer[lane][33]};
     prbs = int'(section[7:0]);
     start = int'(section[17:8]);
-    if (prbs == 0 || payload != 14 + 28 * prbs || length < 36 + 28 * prbs + 4) begin
+    if (prbs == 0 || payload != 14 + 28 * prbs) begin
       uplink_source_format[port]++;
       return;
     end
+
+    // fewer prbs than numPrbu ends the section with a frame error, not as a format drop
+    if (length < 36 + 28 * prbs + 4)
+      return;
     frame_id = ulf_count++;
     ulf_port[frame_id] = port;
     ulf_first_block[frame_id] = dec_start_block[lane];
@@ -1841,6 +1845,19 @@ module thames_tb;
           error($sformatf("reference DL_FLAGGED %0d, bench model %0d", expected, model_flagged));
         default: ;
       endcase
+
+      // receive counters against the bench's own reading of the lanes
+      for (int p = 0; p < 4; p++) begin
+        if (address == port_counter(p, CNT_RX_FRAMES) && expected != uplink_source_frames[p] + uplink_source_cut[p])
+          error($sformatf("reference RX_FRAMES %0d of port %0d, bench reads %0d frames and %0d cut", expected, p,
+                          uplink_source_frames[p], uplink_source_cut[p]));
+        if (address == port_counter(p, CNT_RX_FCS_ERRORS) && expected != uplink_source_fcs[p] + uplink_source_cut[p])
+          error($sformatf("reference RX_FCS_ERRORS %0d of port %0d, bench reads %0d bad and %0d cut", expected, p,
+                          uplink_source_fcs[p], uplink_source_cut[p]));
+        if (address == port_counter(p, CNT_RX_FORMAT_DROPS) && expected != uplink_source_format[p])
+          error($sformatf("reference RX_FORMAT_DROPS %0d of port %0d, bench reads %0d", expected, p,
+                          uplink_source_format[p]));
+      end
     end
   endtask
 
