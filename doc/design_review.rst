@@ -2,8 +2,8 @@ Thames-FHM design review
 ========================
 
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing
-case, its severity, the fix taken into the plan, and the test or run that covers it. The status column says whether
-that test or run exists and what it showed at the commit named in the README.
+case, its severity, the fix taken into the plan, and the test or run that covers it. The status after the table says
+which of these tests and runs exist and what they showed.
 
 Plan review
 -----------
@@ -146,3 +146,17 @@ the reference model.
      - An APB reset alone can repeat the last register access.
      - ``apb_presetn`` also resets the core side of the handshake through its own reset synchronizer.
      - bench APB reset run
+
+Status
+------
+
+The bench runs named above exist and pass on the RTL (``signoff run signoff/thames_fhm.toml --only bench``, 12 of
+12 runs; the partition's configuration runs the same bench through ``u_port0`` to ``u_port3``). At
+``COMBINER_LANES`` = 4 the design carries one uplink cell, so run ``ul_two_cells`` combines one cell of four
+ports at full rate, and the two-cell form of finding 9 and second-review case 3 is covered only by the refusal of
+a second uplink cell in run ``apb_reset``. Findings 10 and 12 have placed timing: the crossbar path meets its
+cycle with 194 ps to spare at the top's global placement (runs/r12_top_global_placement.rst). The paths from the
+banks into their output registers were not reported separately, and every figure that rests on the typical-only
+SRAM views is an estimate.
+Findings 11, 13 and 14 need clock trees and a routed layout, which neither level has yet.
+
