@@ -164,6 +164,29 @@ module ul_match
     end
   end
 
+  // select and look work from a copy of the entries one cycle old, because the port stores sit across the die.
+  // Fetch checks the live entries and drops a candidate whose front has gone since the copy was taken.
+  logic [3:0][15:0]      view_offer;
+  logic [3:0][15:0]      view_front;
+  logic [3:0][15:0]      view_promoting;
+  logic [3:0][15:0][4:0] view_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      view_offer     <= '0;
+      view_front     <= '0;
+      view_promoting <= '0;
+    end else begin
+      view_offer     <= entry_valid & (entry_first | entry_promoting) & entry_avail;
+      view_front     <= entry_valid & entry_first;
+      view_promoting <= entry_valid & entry_promoting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    view_index <= entry_index;
+  end
+
   // select
   logic [3:0][15:0] candidates;
   logic [3:0][3:0]  entry_pointer;
@@ -178,8 +201,7 @@ module ul_match
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       logic [4:0] choice;
-      candidates[q] = entry_valid[q] & (entry_first[q] | entry_promoting[q]) & entry_avail[q]
-                      & {16{port_active[q]}};
+      candidates[q] = view_offer[q] & {16{port_active[q]}};
       choice        = round_robin(candidates[q], entry_pointer[q]);
       port_found[q] = choice[4];
       port_pick[q]  = choice[3:0];
@@ -218,20 +240,28 @@ module ul_match
 
   // look: the oldest open section of the candidate's eAxC on every port
   logic [4:0]       select_index;
+  logic [3:0][15:0] front_index;
+  logic [3:0]       front_next;
   logic [3:0][15:0] front_hit;
   logic [3:0]       front_found;
   logic [3:0][3:0]  front_entry;
   logic [3:0][15:0] look_hit;
   logic [31:0]      look_index_hit;
 
-  assign select_index = entry_index[select_port][select_entry];
+  assign select_index = view_index[select_port][select_entry];
 
+  // a section whose predecessor has handed out its last PRB already counts as the front, and the candidate
+  // takes the front of its eAxC on its port, so the copy's extra cycle costs no issue slot at a section change
   always_comb begin
     for (int q = 0; q < 4; q++) begin
+      for (int e = 0; e < 16; e++) begin
+        front_index[q][e] = view_index[q][e] == select_index;
+      end
+      front_next[q]  = (view_promoting[q] & front_index[q]) != 16'd0;
       front_found[q] = 1'b0;
       front_entry[q] = '0;
       for (int e = 0; e < 16; e++) begin
-        front_hit[q][e] = entry_valid[q][e] && entry_first[q][e] && entry_index[q][e] == select_index;
+        front_hit[q][e] = front_index[q][e] && (front_next[q] ? view_promoting[q][e] : view_front[q][e]);
         if (front_hit[q][e]) begin
           front_found[q] = 1'b1;
           front_entry[q] = e[3:0];
@@ -246,7 +276,7 @@ module ul_match
     end else if (!stall) begin
       look_valid       <= select_valid && !squash_all && !(act && select_index == compare_index);
       look_port        <= select_port;
-      look_entry       <= select_entry;
+      look_entry       <= front_entry[select_port];
       look_index       <= select_index;
       look_index_hit   <= 32'(1) << select_index;
       look_cell        <= eaxc_cell[select_index];
@@ -306,7 +336,7 @@ module ul_match
     if (rst) begin
       fetch_valid <= 1'b0;
     end else if (!stall) begin
-      fetch_valid       <= look_valid && head_check[look_port] && look_front[look_port] == look_entry
+      fetch_valid       <= look_valid && head_check[look_port] && (look_front_valid & ~head_check) == 4'd0
                            && !squash_all && !(act && look_index == compare_index);
       fetch_port        <= look_port;
       fetch_entry       <= look_entry;
