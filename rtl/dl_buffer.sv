@@ -341,9 +341,9 @@ module dl_buffer
     entry_pick      = '0;
     entry_pick_page = read_page[turn];
     for (int k = 0; k < CELLS; k++) begin
-      if (entry_request[2'(int'(turn) + k)] && !entry_grant[2'(int'(turn) + k)] && entry_pick == '0) begin
-        entry_pick[2'(int'(turn) + k)] = 1'b1;
-        entry_pick_page = read_page[2'(int'(turn) + k)];
+      if (entry_request[turn + 2'(k)] && !entry_grant[turn + 2'(k)] && entry_pick == '0) begin
+        entry_pick[turn + 2'(k)] = 1'b1;
+        entry_pick_page = read_page[turn + 2'(k)];
       end
     end
   end
