@@ -307,7 +307,7 @@ Offset          Register         Access Fields
 0x000           ID               RO     0x54464D01
 0x004           CTRL             RW     0 dl_enable, 1 ul_enable (reset 0)
 0x008           UL_WINDOW        RW     15:0 window in core_clk cycles, reset 1100; a write below 1032 is
-                                        refused
+                                        refused, and a value above 4064 acts as 4064
 0x00C           IRQ_STATUS       RW1C   3:0 link change of port N, 4 a drop counter advanced
 0x010           IRQ_ENABLE       RW     as IRQ_STATUS; ``apb_irq`` = OR of status and enable
 0x014           UL_DA_LO         RW     DU MAC bytes 2 to 5 (31:24 byte 2)
