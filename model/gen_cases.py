@@ -437,7 +437,10 @@ class Case:
 # ports 2 and 3 send their uplink at every lane count; where cell 1 has no uplink, their sections are
 # dropped at the record and counted in UL_SECTION_DROP
 def workload(lanes):
-    case = Case("workload", common_config(lanes), 11)
+    config = common_config(lanes)
+    # neighbouring table entries in different cells
+    config.table = [(CELL0[0], 0), (CELL1[0], 1), (CELL0[1], 0), (CELL1[1], 1)]
+    case = Case("workload", config, 11)
     skew = 117
     leads = [LEAD_BLOCKS, LEAD_BLOCKS + skew, LEAD_BLOCKS + 50, LEAD_BLOCKS + 50 + skew]
     for port, stream in enumerate(case.streams):
@@ -448,6 +451,10 @@ def workload(lanes):
                 for start in (0, 50):
                     stream.section(eaxc, 700 + symbol, 0x010 + start // 50, start, 50)
                     case.section_drops += int(port not in case.uplink_ports)
+        # lane-4 starts on ports 2 and 3 too, ending in every lane of the last block
+        if port >= 2:
+            for length in range(64, 72):
+                stream.other(length, lane=4)
 
     queues = {0: [], 1: []}
     for cell, eaxcs in ((0, CELL0), (1, CELL1)):
@@ -512,8 +519,11 @@ def dl_basic(lanes):
     return case.build()
 
 
+# one short section on port 0 alone, combined only once the window has run out at its 4064-cycle limit
 def dl_pool(lanes):
-    case = Case("dl_pool", common_config(lanes), 13)
+    config = common_config(lanes)
+    config.window = 0xFFFF
+    case = Case("dl_pool", config, 13)
     queues = {0: [case.du.message(CELL0[number % 2], 9000) for number in range(4)], 1: []}
     cell0_ns = 4 * (9000 + 24) * 8 / 25.0
     wire_ns = 0.0
@@ -523,6 +533,7 @@ def dl_pool(lanes):
     send_dynamic(case.dl, queues, depth=2, lead=100)
     for stream in case.streams:
         stream.idle(LEAD_BLOCKS)
+    case.streams[0].section(CELL0[0], 900, 0x0A0, 0, 4)
     return case.build()
 
 

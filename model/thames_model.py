@@ -24,6 +24,7 @@ MESSAGE_MAX_PRBS = 8
 FRAMER_TIMEOUT = 64
 UL_WINDOW_RESET = 1100
 UL_WINDOW_MIN = 1032
+UL_WINDOW_LIMIT = 4064
 
 # register map
 REG_ID = 0x000
@@ -703,7 +704,7 @@ class UplinkAligner:
         self.cells = cells
         self.combine_cycles = combine_cycles(lanes)
         self.port_cell = {port: cell for cell, ports in cells.items() for port in ports}
-        self.window = window
+        self.window = min(window, UL_WINDOW_LIMIT)
         self.eaxc_cells = eaxc_cells
         self.stamp = stamp
         self.choose = choose or (lambda candidates: candidates[0])

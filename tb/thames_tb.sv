@@ -1236,6 +1236,7 @@ module thames_tb;
   int ulf_last_block [ULF_MAX];
   bit ulf_fcs_good [ULF_MAX];
   logic [11:0] ulf_section [ULF_MAX];
+  bit ul_port_eaxc [int];
   int uplink_source_frames [4] = '{0, 0, 0, 0};
   int uplink_source_format [4] = '{0, 0, 0, 0};
   int uplink_source_fcs [4] = '{0, 0, 0, 0};
@@ -1283,6 +1284,7 @@ module thames_tb;
     ulf_fcs_good[frame_id] = fcs_state(lane) == 0;
     ulf_section[frame_id] = section[31:20];
     tag[49:34] = {dec_buffer[lane][22], dec_buffer[lane][23]};
+    ul_port_eaxc[port * 65536 + int'(tag[49:34])] = 1;
     tag[33:26] = dec_buffer[lane][27];
     tag[25:22] = dec_buffer[lane][28][7:4];
     tag[21:16] = {dec_buffer[lane][28][3:0], dec_buffer[lane][29][7:6]};
@@ -1701,6 +1703,8 @@ module thames_tb;
         if (!exact_applies && all_clean)
           error($sformatf("du_ul prb with tag 0x%013h combined from ports %b only, though ports %b sent it cleanly",
                           tag, set, ports));
+        if (!disturbed && test_name != "reset_sweep")
+          check_expiry(tag, set, ports & ~set);
       end
     end
   endfunction
@@ -2661,12 +2665,47 @@ module thames_tb;
     $display("register refusals: %0d cell and eAxC writes tried", tried);
   endtask
 
-  // software restart of port 1, link drops of port 3 inside frames, and ru_rx_clk2 stopped
+  // a port that never sent the eAxC is missing only through expiry, and a window above the limit acts as the limit
+  int ul_expiry_checked = 0;
+
+  function automatic void check_expiry(input logic [49:0] tag, input logic [3:0] set, input logic [3:0] missing);
+    int window;
+    real first;
+    real last;
+    for (int p = 0; p < 4; p++)
+      if (missing[p] && ul_port_eaxc.exists(p * 65536 + int'(tag[49:34])))
+        return;
+    window = int'(shadow[REG_UL_WINDOW >> 2][15:0]);
+    if (window > UL_WINDOW_LIMIT)
+      window = UL_WINDOW_LIMIT;
+    first = 1.0e30;
+    last = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      if (set[p]) begin
+        real arrival;
+        arrival = ul_drive_time[p * UL_DEPTH + source_prb_block[source_key(p, tag)]];
+        if (arrival < first)
+          first = arrival;
+        if (arrival > last)
+          last = arrival;
+      end
+    end
+    if ($realtime - first < window * core_period)
+      error($sformatf("du_ul prb with tag 0x%013h left %0.1f ns after arrival with ports %b missing, early for %0d cycles",
+                      tag, $realtime - first, missing, window));
+    else if ($realtime - last > (window + 500) * core_period)
+      error($sformatf("du_ul prb with tag 0x%013h left %0.1f ns after arrival with ports %b missing, late for %0d cycles",
+                      tag, $realtime - last, missing, window));
+    ul_expiry_checked++;
+  endfunction
+
+  // software restarts of ports 0 and 1, link drops of port 3 inside frames, and ru_rx_clk2 stopped
   task automatic port_resets_middle();
     real up_time;
     real stop_time;
     bit seen;
     skip_uplink_counters();
+    skip_port_counters(0);
     skip_port_counters(1);
     skip_port_counters(2);
     skip_port_counters(3);
@@ -2682,6 +2721,21 @@ module thames_tb;
     recovered(4'b0010, up_time);
     du_driver_on = 1;
     reg_expect(port_reg(1, PORT_CTRL), 32'h1, 32'h3, "after restart");
+
+    // port 0 must drop its link on a restart and come back
+    wait_accepted(du_file_frames / 4);
+    du_driver_on = 0;
+    disturb(4'b0001);
+    reg_write_checked(port_reg(0, PORT_CTRL), 32'h3);
+    poll_status(0, 32'h1, 32'h0, 500.0, seen, stop_time);
+    if (!seen)
+      error("port 0 kept link_up after a software restart");
+    poll_status(0, 32'h1, 32'h1, 10000.0, seen, up_time);
+    if (!seen)
+      error("port 0 did not come back after a software restart");
+    recovered(4'b0001, up_time);
+    du_driver_on = 1;
+    reg_expect(port_reg(0, PORT_CTRL), 32'h1, 32'h3, "after restart");
 
     wait_accepted(du_file_frames * 3 / 10);
     du_driver_on = 0;
@@ -2740,7 +2794,7 @@ module thames_tb;
     if (apb_irq)
       error("apb_irq high after its status bit was cleared");
     reg_write_checked(REG_IRQ_ENABLE, 32'h0);
-    for (int p = 1; p < 4; p++)
+    for (int p = 0; p < 4; p++)
       check_tx_frames(p, 0);
   endtask
 
@@ -2907,6 +2961,9 @@ module thames_tb;
       error("no uncontended downlink frame was measured for latency");
     if (test_name == "workload")
       figure_words_per_cycle();
+    $display("uplink expiry: %0d prbs combined with a silent port checked against the window", ul_expiry_checked);
+    if (test_name == "dl_pool" && ul_expiry_checked == 0)
+      error("no uplink prb was combined through window expiry");
     if (test_name == "ul_skew" || (test_name == "ul_skew_1050" && error_count == 0)) begin
       if (ul_window_tags == 0)
         error("no prb was combined from every port");

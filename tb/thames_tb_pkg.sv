@@ -46,6 +46,7 @@ package thames_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h54464D01;
   localparam int UL_WINDOW_RESET = 1100;
   localparam int UL_WINDOW_MIN = 1032;
+  localparam int UL_WINDOW_LIMIT = 4064;
 
   function automatic logic [15:0] port_reg(input int port, input int offset);
     return 16'(REG_PORT + 'h20 * port + offset);
