@@ -38,8 +38,10 @@ Items not met stand in signoff/pending with their figures.
 ## Status
 
 Closed: the specification, the reference model and its generated cases, the complete RTL of both levels, the
-self-checking testbench (12 runs, passing at both levels), the constraints of both modes, synthesis, floorplans,
-scan insertion and placement of both levels.
+self-checking testbench (12 runs, passing at both levels), the constraints of both modes, synthesis, floorplans
+and scan insertion of both levels, and placement of the partition. The top was placed, but its flow stage stops
+at check_setup (1,421 partition pins timed only against scan_clk, held at 0 in func), so run r14 legalized it in a
+scratch session.
 
 Open (each stands in signoff/pending with its figure):
 - The top's synthesized size is five times its estimate and misses the size check.
