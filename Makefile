@@ -109,7 +109,7 @@ $(call openroad_stage,$(1),floorplan,floorplan.odb,$(COMMON_$(1)) $(BUILD)/$(1)/
 $(call openroad_stage,$(1),gplace,gplace.odb,$(COMMON_$(1)) $(BUILD)/$(1)/floorplan.odb flow/lib/gplace.tcl flow/lib/scan.tcl)
 $(call openroad_stage,$(1),place,placed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/gplace.odb flow/lib/place.tcl)
 $(call openroad_stage,$(1),cts,cts.odb,$(COMMON_$(1)) $(BUILD)/$(1)/placed.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl)
-$(call openroad_stage,$(1),route,routed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/cts.odb flow/lib/route.tcl flow/$(1)/clock.tcl)
+$(call openroad_stage,$(1),route,routed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/cts.odb flow/lib/route.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route.tcl))
 $(call openroad_stage,$(1),eco,eco.odb,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/$(1)/eco.tcl)
 $(call openroad_stage,$(1),final,final.odb,$(COMMON_$(1)) $(BUILD)/$(1)/eco.odb flow/lib/final.tcl flow/lib/stream.py)
 

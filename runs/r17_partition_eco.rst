@@ -81,7 +81,7 @@ Results
    * - after the ECO, extracted
      - +121.7 ps
      - +9.0 ps
-     - 21,957
+     - 21,961
      - 0
 
 Hold at SS was read in the analysis session only (-6.5 ps before the ECO). The stage's own report gives hold at

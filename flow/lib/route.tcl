@@ -5,6 +5,11 @@ source flow/$level/clock.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+# a level may set its own reserve, rounds and tolerance of overflow
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
+
 # layers and capacity
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 # The stock 25% capacity reserve left 38 overflows at the partition's south pin edge with 34% of the
@@ -16,8 +21,15 @@ if {[info exists routing_adjustments]} {
   }
 }
 
-# global route; an overflow that the router cannot resolve stops the stage here
-global_route -congestion_report_file $build/congestion.rpt -congestion_iterations 50 -verbose
+set congestion_flags {}
+if {[info exists route_allow_congestion] && $route_allow_congestion} {
+  set congestion_flags -allow_congestion
+}
+set congestion_iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
+
+# global route; unless the level allows it, an overflow that the router cannot resolve stops the stage here
+global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $congestion_iterations \
+  {*}$congestion_flags -verbose
 estimate_parasitics -global_routing
 report_stage groute
 
@@ -29,7 +41,7 @@ unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt {*}$congestion_flags
 estimate_parasitics -global_routing
 report_stage grepair
 

@@ -17,6 +17,7 @@ if {[file exists $spef] && [file mtime $spef] >= [file mtime $::env(DATABASE)]} 
 file mkdir $build/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  # the shapes as they are, since a block covered whole on every layer leaves the top no track to its pins
+  write_abstract_lef $build/views/$design.lef
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/views/$design.v
 }

@@ -151,8 +151,64 @@ proc split_clock_gates {} {
   puts "clock: $gates clock gates over $::clock_gate_sinks registers or $::clock_gate_span um split into $copies more copies"
 }
 
+# The copies share their gate's enable, which then reached 82 gates across the die and left the gating checks
+# 860 ps short before repair. Each group of nearby copies gets an enable buffer of its own.
+set enable_buffer BUFx4f_ASAP7_75t_R
+set enable_group_size 8
+set enable_group_span 40
+
+proc buffer_gate_enables {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::enable_buffer]
+  set nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    set gate_pins {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "ENA" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins [pin_item $iterm]
+      }
+    }
+    if {[llength $gate_pins] <= $::enable_group_size} {
+      continue
+    }
+    incr nets
+    set loads $gate_pins
+    set span $::enable_group_span
+    while {[llength $loads] > $::enable_group_size} {
+      set inputs {}
+      foreach group [clock_clusters $loads $::enable_group_size $span] {
+        set inst [odb::dbInst_create $block $master enable_buffer_[incr ::enable_buffer_count]]
+        set output [odb::dbNet_create $block enable_net_$::enable_buffer_count]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          lassign $load x y iterm
+          $iterm disconnect
+          $iterm connect $output
+          incr sum_x $x
+          incr sum_y $y
+        }
+        [$inst findITerm Y] connect $output
+        [$inst findITerm A] connect $net
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend inputs [pin_item [$inst findITerm A]]
+        incr buffers
+      }
+      set loads $inputs
+      set span 1e9
+    }
+  }
+  puts "clock: $nets enable nets of gate copies buffered with $buffers buffers"
+}
+set enable_buffer_count 0
+
 proc before_clock_tree {} {
   split_clock_gates
+  buffer_gate_enables
 }
 
 proc after_clock_tree {} {}

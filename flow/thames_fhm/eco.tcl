@@ -1,6 +1,7 @@
-# repair margins on the routed database, in ps
+# repair margins on the routed database, in ps, and the delay cell for hold
 set eco_setup_margin 0
 set eco_hold_margin 15
+set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 # instances resized or buffered by hand, as {instance master} pairs
 set eco_resize {}

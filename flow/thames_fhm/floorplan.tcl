@@ -35,6 +35,16 @@ for {set port 0} {$port < 4} {incr port} {
   place_fixed u_port$port $x($port) $partition_y R0
 }
 
+# no logic between the partitions. Nets from one channel to the next could only cross a partition on the
+# vertical M7, and a global route put 4,979 overflows over the partitions. The blockages are soft, since
+# repeaters on the nets along a channel have nowhere else to go.
+for {set port 0} {$port < 3} {incr port} {
+  set left [expr {$x($port) + $partition_width}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $partition_y] \
+    [ord::microns_to_dbu [expr {$left + $channel}]] [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]]
+  $blockage setSoft
+}
+
 # macro band above the band of alignment write registers. Banks face their pins (west edge in R0) to a
 # logic channel in mirrored pairs: port 0 and 1, the downlink pairs either side of the centre, port 2 and 3.
 set bank_y 128.0
@@ -86,4 +96,17 @@ proc after_power_grid {} {
     incr count
   }
   puts "floorplan: $count M7 obstructions keep a third of the tracks free"
+
+  # The partition's abstract holds its own shapes, so that pins on its edges can be reached. The top keeps
+  # off the rest of it below M7, within the rows that hold the partition's cells.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ru_port"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach name {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] [$box xMin] \
+        [expr {[$box yMin] + [ord::microns_to_dbu 1.2]}] [$box xMax] [expr {[$box yMax] - [ord::microns_to_dbu 1.2]}]
+    }
+  }
 }
