@@ -5,3 +5,18 @@
 set routing_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 set route_allow_congestion 1
 set route_congestion_iterations 20
+
+# The partition's pins lie on its own M5 tracks, so a partition must start on a multiple of the 48 nm track
+# pitch, or the detailed router finds no access point to its pins (DRT-0073). The floorplan leaves them up to
+# 42 nm off the grid, and they move left onto it here, which keeps every channel under 12 um.
+set track_pitch [ord::microns_to_dbu 0.048]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ru_port"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x / $track_pitch * $track_pitch}] $y
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
