@@ -171,18 +171,21 @@ is an estimate.
      - The crossbar path from the bank output registers into the partitions meets its cycle with 202.1 ps to
        spare. Not yet timed on a routed top.
    * - 11
-     - top clock trees r27 (stock builder) and r28 (own script, before repair)
+     - top clock trees r27 (stock builder), r28 (own script, before repair) and r29 (own script, repaired)
      - ru_tx_clk reaches the partitions' registers at 205 to 260 ps with 54.3 ps of skew in r27, within 350 ps
-       and 80 ps. In r28 the four partition pins lie within 1 ps of each other.
+       and 80 ps. In r29 the trunk reaches the four partition pins at 72.0 to 82.6 ps and the partitions'
+       registers at 188 to 233 ps, with 45.1 ps of skew.
    * - 12
      - top placement r26, SRAM access derated by 10% in the constraints
      - The worst bank read into its output register arrives at 261 ps and meets with 649.8 ps to spare, which
        also covers the SS estimate of about 320 ps for the access.
    * - 13
-     - top clock trees r27 and r28, partition clock tree r15
+     - top clock trees r27, r28 and r29, partition clock tree r15
      - Missed. Inside the partition core_clk takes 177 to 206 ps (budget 250 ps). At the top the stock tree put
-       registers at 486 to 799 ps; the own script reaches the partition pins at 201 ps and the top's registers at
-       384 to 482 ps before repair, about 104 ps across the hierarchy against 300 to 350 ps and 100 ps.
+       registers at 486 to 799 ps. With the own script (r29, after repair, placement parasitics at SS) the
+       partition pins are reached at 174 to 177 ps, the earliest partition register at 329 ps and the latest
+       top register at 494 ps: 165 ps across the hierarchy against 100 ps, and top registers up to 144 ps past
+       their 350 ps budget.
    * - 14
      - ``signoff run signoff/ru_port.toml`` (run r18)
      - The partition drops 0.36% (2.29 mV) against its 1% share. The top's ir check needs a routed top, which

@@ -21,3 +21,8 @@ r15,ru_port,cts,22.8,0.0,6.8,,,3671.9,21782,59.3,own tree per clock mux (SLVT); 
 r16,ru_port,route,146.4,0.0,-13.2,0,0,3677.7,21875,59.4,global route 24.4% no overflow; detailed route 0 violations in 17 min; extracted figures
 r17,ru_port,eco,121.7,0.0,9.0,,0,,21961,,hold cells on extracted endpoints; shift-mode and port cells; 4 leaf buffers resized; full reroute 0 violations; saved before extraction
 r18,ru_port,signoff,7.7,,1.2,,,,,,SIGNOFF FAIL on the r17 database before its last fixes; timing passes all modes and corners; routing and drc from dropped patches; clock slew 67.7 ps TT; rtl 995 registers; run on the final database unfinished
+r19,ru_port,synth,,,,,,3160.7,21270,,trial synthesis with equal registers kept apart and arrays unwidened; rtl check passes on it; not built further
+r20,ru_port,signoff,9.1,,1.9,,,3648.3,,,checks in groups on the final database; 15+4+2+1 passed; rtl and clocks open; lvs over 42 GB and drc windows 13-166 min stopped
+r29,thames_fhm,gplace,-103.9,-1245.8,-11.2,,,16257.2,97143,49.3,partition abstract with its own shapes; interior blocked below M7; soft blockages in the channels
+r29,thames_fhm,place,10.5,0.0,-11.2,,,16258.1,97144,49.3,partition Liberty from its final database
+r29,thames_fhm,cts,-90.7,-339.9,12.3,,,16904.6,102547,51.2,own tree; enables of copied gates buffered; core_clk 329-494 ps; ru_tx_clk pins 72-83 ps; 4221 hold buffers; DU inputs over-delayed by hold cells

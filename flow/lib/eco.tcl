@@ -26,6 +26,10 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
   # extraction has dropped the router's patches from the session, so the routed file itself is kept
   puts "eco: nothing to repair"
   file copy -force $build/routed.odb $build/eco.odb
+} elseif {[info exists eco_hold_back] && $eco_hold_back} {
+  # a level may keep its routed database as it is, with its misses reported above
+  puts "eco: repair held back by the level, [sta::worst_slack -max] s setup, [sta::worst_slack -min] s hold, $route_violations router violations"
+  file copy -force $build/routed.odb $build/eco.odb
 } else {
   remove_fillers
   foreach {instance master} $eco_resize {
