@@ -26,3 +26,5 @@ r20,ru_port,signoff,9.1,,1.9,,,3648.3,,,checks in groups on the final database; 
 r29,thames_fhm,gplace,-103.9,-1245.8,-11.2,,,16257.2,97143,49.3,partition abstract with its own shapes; interior blocked below M7; soft blockages in the channels
 r29,thames_fhm,place,10.5,0.0,-11.2,,,16258.1,97144,49.3,partition Liberty from its final database
 r29,thames_fhm,cts,-90.7,-339.9,12.3,,,16904.6,102547,51.2,own tree; enables of copied gates buffered; core_clk 329-494 ps; ru_tx_clk pins 72-83 ps; 4221 hold buffers; DU inputs over-delayed by hold cells
+r29,thames_fhm,groute,-173.6,-33322.1,-111.5,0,,16904.6,102547,51.2,no capacity reserve; 24.4% of tracks in use; partitions moved onto the M5 track grid
+r29,thames_fhm,grepair,-244.6,-13564.1,1.5,,,17184.3,106361,52.1,repair on global routes; 409 hold buffers; partition outputs into ul_align behind hold cells miss setup

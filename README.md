@@ -15,9 +15,9 @@ frame formats, registers, concurrent requests) and the review table.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `signoff run` on commit 6290556 (the CI step and the partition's
-full sign-off run, runs/r18_partition_signoff.rst); layout figures from the runs in runs/runs.csv. Figures that
-rest on the typical-only SRAM views are estimates.
+Bench, coverage and mutant figures come from the sign-off checks of this pass (the partition in run r20, the top
+beside run r29, both on RTL of the freeze); layout figures from the runs in runs/runs.csv. Figures that rest on
+the typical-only SRAM views are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -29,19 +29,23 @@ rest on the typical-only SRAM views are estimates.
 | Mutants, all and control | 85% and 70% | top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20 | `signoff --only mutants` |
 | Partition placed setup WNS at SS | at least -48 ps | +155.4 ps | r15 (placement stage) |
 | Top placed setup WNS at SS | at least -48 ps | -6.4 ps (partition Liberty of r15) | r26, runs/r25_top_placement.rst |
-| Partition routed setup and hold | at least 0 | +7.7 ps setup at SS, +1.2 ps hold at FF, both modes | r18 (sign-off run) |
+| Top placed setup WNS at SS, final partition views | at least -48 ps | +10.5 ps | r29 (placement stage) |
+| Partition routed setup and hold | at least 0 | +9.05 ps setup, +1.89 ps hold, both modes, all corners | r20 (sign-off checks on the final database) |
 | Partition core_clk insertion inside the partition | at most 250 ps | 177 to 206 ps at SS | r15 |
-| Top core_clk at top registers | 300 to 350 ps | 384 to 482 ps before repair (missed) | r28 |
-| core_clk across the hierarchy | 100 ps | about 104 ps before repair (missed) | r28 |
-| ru_tx_clk across the four partitions | 80 ps | 54.3 ps (stock tree); pins within 1 ps with the own tree | r27, r28 |
+| Top core_clk at top registers | 300 to 350 ps | up to 494 ps at SS after repair (missed) | r29 (clock-tree stage) |
+| core_clk across the hierarchy | 100 ps | 165 ps, 329 to 494 ps (missed) | r29 (clock-tree stage) |
+| ru_tx_clk across the four partitions | 80 ps | 45.1 ps, registers at 188 to 233 ps | r29 (clock-tree stage) |
 | Gray-bus skew and per-bit delay | 200 ps and 800 ps | 11.8 ps and 110 ps on placement estimates | flow/scripts/gray_skew.py |
 | Partition cells | estimate 22,000 | 21,192 synthesized, 21,957 placed | r18 |
 | Top cells (partitions aside) | estimate 19,000; at most 57,000 synthesized | 97,728 synthesized (missed) | signoff/pending |
 | Partition outline | 1:2 at 58% | 56.70 x 113.40 um, 57.5% at the floorplan | flow/scripts/check_floorplan.tcl |
-| SLVT share | at most 28% | 10.6% partition (routed), 11.6% top (placed) | r18, r26 |
-| Static IR drop, partition share | at most 1% | 0.36% (2.29 mV) | r18 |
-| Partition LVS and DRC | no class beyond a stock block's | LVS passes; 9,689 DRC markers from lost router patches (missed) | r18 |
-| Top routing, GDS, IR, DRC, LVS | see the plan | not reached: global routing overflows by 18,446 | r27 |
+| SLVT share | at most 28% | 10.6% partition (routed), 12.7% top (clock tree) | r18, r29 |
+| Static IR drop, partition share | at most 1% | 0.365% (2.30 mV) | r20 |
+| Partition power at TT | (recorded) | 3.85 mW | r20 |
+| Partition LVS and DRC | no class beyond a stock block's | no verdict on the final database: lvs over 42 GB of memory, drc windows of 13 to 166 minutes (open) | r20 |
+| Top global routing | no overflow | 0 overflows, 24.4% of tracks (18,446 in r27) | r29 |
+| Top setup and hold before detailed routing | at least 0 | -244.6 ps setup at SS, +1.5 ps hold at FF (missed) | r29 (repair on global routes) |
+| Top detailed routing, GDS, IR, DRC, LVS | see the plan | not reached in this pass | r29 |
 
 Items not met stand in signoff/pending with their figures.
 
@@ -54,21 +58,28 @@ a report, a review or a failing test.
 Closed: the specification, the reference model and its generated cases, the RTL of both levels, the
 self-checking testbench (12 runs, passing at both levels, coverage and mutants passing at both levels), the
 constraints of both modes, synthesis, floorplans, scan insertion and placement of both levels with placed setup
-within the target, and the partition through its own clock trees, routing, ECO, GDS and views, with a full
-`signoff run` (SIGNOFF FAIL: routing, drc, clocks, rtl and record open, each in signoff/pending).
+within the target, and the partition through its own clock trees, routing, ECO, GDS and views. Every sign-off
+check of the partition ran on its final database (run r20, in groups, since a full run was stopped by the kernel
+for memory): all pass or do not apply but rtl, clocks, lvs and drc, each in signoff/pending.
 
 Open (each stands in signoff/pending with its figure):
-- The top's clock tree misses its insertion budget, and its global routing overflows (18,446, run r27), so the top
-  has no routed layout, GDS or full sign-off run. Most of the overflow lies over the partitions, whose abstract
-  blocks M1 to M6 whole while the top has only M7 above them, and the rest in the macro band's channels.
-- The partition's ECO stage lost the router's patches (routing and DRC markers), and 39 clock pins miss the
-  60 ps slew limit at TT; both are fixed in the flow but not yet built again to GDS. The `rtl` check reports 995
-  registers whose next states differ from the RTL, not yet understood.
+- The top reached detailed routing on the partition's final views (run r29): global routing ends with no
+  overflow, but setup is -244.6 ps at SS after hold repair, on partition outputs into the alignment FIFO, and
+  core_clk spreads 165 ps across the hierarchy against 100 ps. The top has no GDS or full sign-off run yet.
+- The top's ECO stage holds its repair back this pass, and the partitions reach the M5 track grid only in the
+  top's routing stage; the floorplan should place them there.
+- The partition's `rtl` check fails because Yosys merges equal registers and widens small arrays (run r19). A
+  synthesis that keeps them apart passes the check on a trial netlist, but needs both levels laid out again.
+- 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
+- The partition's `lvs` check needs more than 42 GB on this 47 GB machine (a row starting with 'tool:'; the
+  router's violation count and the stream's layout checks stand in, without comparing the GDS with the netlist),
+  and the kit's DRC deck took 13 to 166 minutes a window, so neither has a verdict on the final database.
 - The top's synthesized size is five times its estimate and misses the size check.
 - Item open with the tool: the partition views carry checks against both scan_clk and the functional clocks, and
   the partitions' own clock muxes choose between them inside, out of sign-off's sight. Its `constrained` check
   therefore asks for bounds between those clocks at the partition pins, which the top declares physically
   exclusive. The row starts with 'tool:'; the partition's own sign-off run, which sees its muxes, stands in.
+  Tried again with signoff 1.6d: the same items fail.
 - The project's own flat timing, clock-tree, Gray-bus, floorplan and scan checks need the top's final layout.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
