@@ -67,3 +67,17 @@ outputs into the alignment FIFO registers, which the tree clocks up to 180 ps af
 The partition's output leaves its pin with 347 ps of slew into a delay cell, so the hold cells cost about 90 ps
 each at SS. The same spread of core_clk across the hierarchy (finding 13) that makes these paths need hold cells
 is the cause to remove, together with a buffer at each partition output.
+
+Detailed routing
+----------------
+
+Detailed routing started on 106,361 cells with fill and reached 20% of its first pass in 6 minutes, then slowed;
+it had not finished its first pass after 20 minutes more, and this pass ends before it does. The router also
+reported 23 nets that the maze router could not connect, all on SRAM pins (11 on the first downlink bank, 10 on
+the port 0 alignment banks)::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_ul_align.g_port\[0\].u_store.even_rdata\[3\] ...
+
+The banks stand at y = 128.0 um, which puts their M4 pins 16 nm off the top's 48 nm M4 track grid, the fault
+that stopped pin access on the partitions. That cause is likely but not yet checked. The top therefore has no
+routed database, GDS or sign-off run from this pass.

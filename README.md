@@ -66,8 +66,10 @@ Open (each stands in signoff/pending with its figure):
 - The top reached detailed routing on the partition's final views (run r29): global routing ends with no
   overflow, but setup is -244.6 ps at SS after hold repair, on partition outputs into the alignment FIFO, and
   core_clk spreads 165 ps across the hierarchy against 100 ps. The top has no GDS or full sign-off run yet.
-- The top's ECO stage holds its repair back this pass, and the partitions reach the M5 track grid only in the
-  top's routing stage; the floorplan should place them there.
+- Detailed routing of the top had not finished its first pass when this pass ended, and it could not connect 23
+  nets on SRAM pins, which stand off the M4 track grid. The top's ECO stage holds its repair back this pass, and
+  the partitions reach the M5 track grid only in the top's routing stage; the floorplan should place the
+  partitions and the banks on their pins' track grids.
 - The partition's `rtl` check fails because Yosys merges equal registers and widens small arrays (run r19). A
   synthesis that keeps them apart passes the check on a trial netlist, but needs both levels laid out again.
 - 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
