@@ -71,8 +71,8 @@ is the cause to remove, together with a buffer at each partition output.
 Detailed routing
 ----------------
 
-Detailed routing started on 106,361 cells with fill and reached 20% of its first pass in 6 minutes, then slowed;
-it had not finished its first pass after 20 minutes more, and this pass ends before it does. The router also
+Detailed routing started on 106,361 cells with fill and reached 20% of its first pass in 6 minutes, then stayed
+there for over 30 minutes more, and this pass ends before the first pass does. The router also
 reported 23 nets that the maze router could not connect, all on SRAM pins (11 on the first downlink bank, 10 on
 the port 0 alignment banks)::
 
