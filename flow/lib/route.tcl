@@ -53,6 +53,9 @@ if {[info exists route_slack_floor]} {
   }
 }
 
+# the repaired database, from which detailed routing can start again by hand
+save_design grouted
+
 # fill before detailed routing, so that no cell lands beside a finished wire
 filler_placement [concat {*}[lmap vt $vts {list DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt}]]
 global_connect

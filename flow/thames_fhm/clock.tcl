@@ -68,6 +68,18 @@ set clock_trunks {
   }
 }
 
+# The partitions' registers sit a view's internal latency (155 to 211 ps at SS) below their pins, which the
+# trunk reached at 198 ps in run r29, while the tree clocked the top's own registers at 394 to 494 ps (median
+# 426 ps). The partitions' registers, at 353 to 409 ps, were early against the top's, and their outputs into
+# the alignment FIFO took chains of hold cells that cost 244 ps of setup at SS. A chain of buffers after the
+# trunk's hub holds the partition pins back, so that the partitions' registers centre on the top's median:
+# 22 ps for each BUFx24 in a trial on the r29 tree. A longer chain would move the hold cells onto the
+# downlink paths into the partitions instead. The spread across the hierarchy is then that of the top's own
+# registers.
+set clock_trunk_delays {
+  core_clk {147.4 121.5} {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+}
+
 # A clock gate drives its registers like a leaf buffer, so a gate with more registers than a leaf, or with
 # registers spread over the die (the framer's message buffer takes 1,830 behind one), is copied. Each copy
 # drives at most clock_gate_sinks registers of one area, found by halving the group across its longer side.
@@ -307,6 +319,37 @@ proc port_trunk {port node} {
   puts "clock: $port trunk of $::clock_trunk_count buffers"
 }
 
+# a chain of delay buffers between the trunk buffer at a place (within 2 um) and its loads, stacked a row
+# apart above it
+proc trunk_delay {port place masters} {
+  set block [ord::get_db_block]
+  lassign [lmap value $place {ord::microns_to_dbu $value}] x y
+  set driver {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_${port}_trunk* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) <= 2000} {
+      lappend driver $inst
+    }
+  }
+  if {[llength $driver] != 1} {
+    error "clock: [llength $driver] trunk buffers of $port at $place"
+  }
+  set net [[$driver findITerm Y] getNet]
+  set step 0
+  foreach master $masters {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_item $iterm] : [continue]}}]
+    incr step
+    set row [ord::microns_to_dbu [expr {0.27 * $step}]]
+    set input [clock_buffer clkbuf_${port}_delay$step $master $loads [list $x [expr {$y + $row}]]]
+    $input connect $net
+    set net [[[$input getInst] findITerm Y] getNet]
+  }
+  puts "clock: $port trunk held back by [llength $masters] buffers at $place"
+}
+
 proc clock_domain_tree {clock mux} {
   set block [ord::get_db_block]
   set mux_inst [$block findInst $mux]
@@ -394,6 +437,9 @@ proc build_clock_tree {} {
   }
   dict for {port node} $::clock_trunks {
     port_trunk $port $node
+  }
+  foreach {port place masters} $::clock_trunk_delays {
+    trunk_delay $port $place $masters
   }
   foreach {clock mux} $::clock_roots {
     clock_domain_tree $clock $mux

@@ -23,13 +23,16 @@ proc place_fixed {pattern x y orient} {
 }
 
 # partitions in a row 5.4 um above the south edge (one strap pitch, so their M6 straps meet the top's M8),
-# 12 um apart and centred
+# 11.988 um apart and centred. The partition's pins lie on its own M5 tracks (48 nm pitch), so each partition
+# starts on a multiple of 48 nm, or the detailed router finds no access point to its pins (DRT-0073 in run
+# r29): the pitch of 68.688 um is 1,431 tracks.
+set track 0.048
 set partition_width 56.70
 set partition_height 113.40
 set partition_y 5.4
-set channel 12.0
+set channel 11.988
 set row_width [expr {4 * $partition_width + 3 * $channel}]
-set partition_x0 [expr {round(($die_width - $row_width) / 2 * 1000) / 1000.0}]
+set partition_x0 [expr {floor(($die_width - $row_width) / 2 / $track + 1e-6) * $track}]
 for {set port 0} {$port < 4} {incr port} {
   set x($port) [expr {$partition_x0 + $port * ($partition_width + $channel)}]
   place_fixed u_port$port $x($port) $partition_y R0
@@ -47,7 +50,15 @@ for {set port 0} {$port < 3} {incr port} {
 
 # macro band above the band of alignment write registers. Banks face their pins (west edge in R0) to a
 # logic channel in mirrored pairs: port 0 and 1, the downlink pairs either side of the centre, port 2 and 3.
-set bank_y 128.0
+# The banks' M4 pins are centred 12 nm above a multiple of 48 nm from the macro's origin, as the M4 tracks are
+# from the die's, so each bank starts on a multiple of 48 nm in y; at 128.0 um no pin held a track and the
+# detailed router could not reach them (DRT-0255 in run r29). In x, a bank on a multiple of 48 nm has an M5
+# track over its pins in either orientation.
+proc on_grid {x} {
+  return [format %.3f [expr {floor($x / $::track + 1e-6) * $::track}]]
+}
+set bank_y 127.968
+set bank_pitch 43.008
 set bank_width 16.72
 set pair_channel 12.0
 set back_gap 4.0
@@ -61,11 +72,11 @@ set align_x(0) [expr {$align_x(1) - $pair_channel - $bank_width}]
 set align_x(2) [expr {$downlink_x(3) + $bank_width + $back_gap}]
 set align_x(3) [expr {$align_x(2) + $bank_width + $pair_channel}]
 foreach bank {0 1 2 3} orient {MY R0 MY R0} {
-  place_fixed "u_dl_buffer.g_bank?$bank?.*u_macro" [format %.3f $downlink_x($bank)] $bank_y $orient
+  place_fixed "u_dl_buffer.g_bank?$bank?.*u_macro" [on_grid $downlink_x($bank)] $bank_y $orient
 }
 foreach port {0 1 2 3} orient {MY R0 MY R0} {
-  place_fixed "u_ul_align.g_port?$port?.*u_bank_even.u_macro" [format %.3f $align_x($port)] $bank_y $orient
-  place_fixed "u_ul_align.g_port?$port?.*u_bank_odd.u_macro" [format %.3f $align_x($port)] [expr {$bank_y + 43.0}] $orient
+  place_fixed "u_ul_align.g_port?$port?.*u_bank_even.u_macro" [on_grid $align_x($port)] $bank_y $orient
+  place_fixed "u_ul_align.g_port?$port?.*u_bank_odd.u_macro" [on_grid $align_x($port)] [expr {$bank_y + $bank_pitch}] $orient
 }
 
 # pins: DU stream and core_clk north, APB, resets and test west, lanes south under their partition
