@@ -28,3 +28,10 @@ r29,thames_fhm,place,10.5,0.0,-11.2,,,16258.1,97144,49.3,partition Liberty from 
 r29,thames_fhm,cts,-90.7,-339.9,12.3,,,16904.6,102547,51.2,own tree; enables of copied gates buffered; core_clk 329-494 ps; ru_tx_clk pins 72-83 ps; 4221 hold buffers; DU inputs over-delayed by hold cells
 r29,thames_fhm,groute,-173.6,-33322.1,-111.5,0,,16904.6,102547,51.2,no capacity reserve; 24.4% of tracks in use; partitions moved onto the M5 track grid
 r29,thames_fhm,grepair,-244.6,-13564.1,1.5,,,17184.3,106361,52.1,repair on global routes; 409 hold buffers; partition outputs into ul_align behind hold cells miss setup
+r30,thames_fhm,gplace,-111.8,-920.0,-11.0,,,16270.4,97237,49.3,partitions and SRAM banks on their pins' track grids in the floorplan
+r30,thames_fhm,place,-8.8,-8.8,-11.1,,,16271.3,97241,49.3,
+r30,thames_fhm,cts,11.6,0.0,13.5,,,16913.9,102481,51.3,partition core_clk pins held back by two BUFx24 (44 ps); 2591 hold buffers
+r30,thames_fhm,groute,-249.3,-73529.2,-164.8,0,,16913.9,102481,51.3,tree buffers wired round the partition row; repair stopped on GRT-0229 (incremental router)
+r31,thames_fhm,cts,5.3,0.0,12.1,,,16880.7,102005,51.2,tree leaves and branches by region; 4 hold buffers
+r31,thames_fhm,groute,-118.3,-32051.2,-139.6,0,,16880.7,102005,51.2,24.3% of tracks; top registers clocked at 382-647 ps on global routes
+r31,thames_fhm,grepair,-77.6,-3506.3,-64.1,,,17153.1,105538,52.0,repair on global routes; setup +10.1 before hold repair and the final reroute

@@ -1,6 +1,12 @@
 source flow/lib/open.tcl
 source flow/lib/report.tcl
-load_design $build/cts.odb
+# With ROUTE_RESUME=1 the stage starts again from the repaired database that an earlier run of it saved
+# (grouted.odb), and goes straight on to detailed routing.
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "1"}]
+if {$resume && ![file exists $build/grouted.odb]} {
+  error "route: ROUTE_RESUME=1 but there is no $build/grouted.odb"
+}
+load_design [expr {$resume ? "$build/grouted.odb" : "$build/cts.odb"}]
 source flow/$level/clock.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -27,43 +33,59 @@ if {[info exists route_allow_congestion] && $route_allow_congestion} {
 }
 set congestion_iterations [expr {[info exists route_congestion_iterations] ? $route_congestion_iterations : 50}]
 
-# global route; unless the level allows it, an overflow that the router cannot resolve stops the stage here
-global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $congestion_iterations \
-  {*}$congestion_flags -verbose
-estimate_parasitics -global_routing
-report_stage groute
+if {!$resume} {
+  # global route; unless the level allows it, an overflow that the router cannot resolve stops the stage here
+  global_route -congestion_report_file $build/congestion.rpt -congestion_iterations $congestion_iterations \
+    {*}$congestion_flags -verbose
+  estimate_parasitics -global_routing
+  report_stage groute
 
-# repair on the global routes, with only the moved and new nets routed again
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt {*}$congestion_flags
-estimate_parasitics -global_routing
-report_stage grepair
-
-# a level may hold detailed routing back until setup and hold are nearly met
-if {[info exists route_slack_floor]} {
-  lassign $route_slack_floor setup_floor hold_floor
-  if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
-    fail "slack after repair on the global routes is below $route_slack_floor ps"
+  # repair on the global routes, with only the moved and new nets routed again. The router's incremental mode
+  # can stop with an edge usage of 65535 (GRT-0229, an underflow; run r30 of the top, during setup repair).
+  # Then the repair ends where it stood, the log says so, and every net is routed again from scratch.
+  global_route -start_incremental
+  set repair_error [catch {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+    unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  } message]
+  set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
+  detailed_placement
+  if {$repair_error} {
+    puts "route: repair on the global routes stopped early: $message"
+    if {[catch {global_route -end_incremental} message]} {
+      puts "route: the incremental router did not close: $message"
+    }
+    global_route -congestion_report_file $build/congestion_repair.rpt -congestion_iterations $congestion_iterations \
+      {*}$congestion_flags
+  } else {
+    global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt {*}$congestion_flags
   }
-}
+  estimate_parasitics -global_routing
+  report_stage grepair
 
-# the repaired database, from which detailed routing can start again by hand
-save_design grouted
+  # a level may hold detailed routing back until setup and hold are nearly met
+  if {[info exists route_slack_floor]} {
+    lassign $route_slack_floor setup_floor hold_floor
+    if {[sta::worst_slack -max] < $setup_floor || [sta::worst_slack -min] < $hold_floor} {
+      fail "slack after repair on the global routes is below $route_slack_floor ps"
+    }
+  }
+
+  # the repaired database, from which the stage can resume
+  save_design grouted
+}
 
 # fill before detailed routing, so that no cell lands beside a finished wire
 filler_placement [concat {*}[lmap vt $vts {list DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
-# detailed route
+# detailed route; a level may stop it after fewer passes
+set route_end_iterations [expr {[info exists route_end_iterations] ? $route_end_iterations : 64}]
 detailed_route \
-  -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+  -output_drc $build/route_drc.rpt -droute_end_iter $route_end_iterations -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations"
 set out [open $build/routed.violations w]

@@ -225,9 +225,54 @@ proc before_clock_tree {} {
 
 proc after_clock_tree {} {}
 
-# groups of at most size items {x y payload} and at most span um across, split at the median of the longer side
+# The top routes no horizontal wire over a partition: M4 and M6 are blocked there, and M7 runs vertical. Its
+# registers lie in four regions (the band above the partition row, the margins west and east of it and the
+# strip south of it), which such a wire cannot join except around the row. In run r30's first global route a
+# stage-4 buffer in the west margin drove a stage-3 buffer above the row and another in the south strip, and
+# its wires took 97 and 107 ps at SS against 59 ps estimated, so that top registers were clocked at 373 to
+# 716 ps. Leaves and branches therefore group loads of one region only, and a buffer whose loads lie in more
+# than one region stands in the band above the row, from where vertical wires reach the others.
+proc clock_region {x y} {
+  if {![info exists ::clock_row]} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "ru_port"} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$boxes eq {}} {
+      error "clock: no partition row found"
+    }
+    set ::clock_row [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+      [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+  }
+  lassign $::clock_row left bottom right top
+  if {$y >= $top} {
+    return upper
+  } elseif {$y < $bottom} {
+    return south
+  } elseif {$x < $left} {
+    return west
+  } elseif {$x > $right} {
+    return east
+  }
+  return inner
+}
+
+# groups of at most size items {x y payload} and at most span um across, split at the median of the longer
+# side; with a span, split first by region
 proc clock_clusters {items size {span 1e9}} {
   set count [llength $items]
+  if {$span < 1e9 && $count > 1} {
+    set regions {}
+    foreach item $items {
+      dict lappend regions [clock_region {*}[lrange $item 0 1]] $item
+    }
+    if {[dict size $regions] > 1} {
+      return [concat {*}[lmap {region members} $regions {clock_clusters $members $size $span}]]
+    }
+  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -267,6 +312,11 @@ proc clock_buffer {name master loads {place {}}} {
   [$inst findITerm Y] connect $net
   if {$place eq {}} {
     set place [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    set regions [lsort -unique [lmap load $loads {clock_region {*}[lrange $load 0 1]}]]
+    if {[llength $regions] > 1} {
+      set band [expr {[lindex $::clock_row 3] + [ord::microns_to_dbu 1.35]}]
+      lset place 1 [expr {max([lindex $place 1], $band)}]
+    }
   }
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
