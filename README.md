@@ -16,7 +16,7 @@ frame formats, registers, concurrent requests) and the review table.
 ## Targets and results
 
 Bench, coverage and mutant figures come from the sign-off checks of this pass (the partition in run r20, the top
-beside run r29, both on RTL of the freeze); layout figures from the runs in runs/runs.csv. Figures that rest on
+beside run r31, both on RTL of the freeze); layout figures from the runs in runs/runs.csv. Figures that rest on
 the typical-only SRAM views are estimates.
 
 | Target | Limit | Result | Run |
@@ -29,23 +29,23 @@ the typical-only SRAM views are estimates.
 | Mutants, all and control | 85% and 70% | top 27 of 30 and 18 of 20, partition 28 of 30 and 17 of 20 | `signoff --only mutants` |
 | Partition placed setup WNS at SS | at least -48 ps | +155.4 ps | r15 (placement stage) |
 | Top placed setup WNS at SS | at least -48 ps | -6.4 ps (partition Liberty of r15) | r26, runs/r25_top_placement.rst |
-| Top placed setup WNS at SS, final partition views | at least -48 ps | +10.5 ps | r29 (placement stage) |
+| Top placed setup WNS at SS, final partition views | at least -48 ps | -8.8 ps (partitions and banks on their track grids) | r30 (placement stage) |
 | Partition routed setup and hold | at least 0 | +9.05 ps setup, +1.89 ps hold, both modes, all corners | r20 (sign-off checks on the final database) |
 | Partition core_clk insertion inside the partition | at most 250 ps | 177 to 206 ps at SS | r15 |
-| Top core_clk at top registers | 300 to 350 ps | up to 494 ps at SS after repair (missed) | r29 (clock-tree stage) |
-| core_clk across the hierarchy | 100 ps | 165 ps, 329 to 494 ps (missed) | r29 (clock-tree stage) |
+| Top core_clk at top registers | 300 to 350 ps | 305.5 to 485.8 ps at SS with derates; up to 647 ps on global routes (missed) | r31 (clock-tree stage, global route) |
+| core_clk across the hierarchy | 100 ps | 180.3 ps, the partitions' registers (about 397 to 453 ps) within the top's (missed) | r31 (clock-tree stage) |
 | ru_tx_clk across the four partitions | 80 ps | 45.1 ps, registers at 188 to 233 ps | r29 (clock-tree stage) |
 | Gray-bus skew and per-bit delay | 200 ps and 800 ps | 11.8 ps and 110 ps on placement estimates | flow/scripts/gray_skew.py |
 | Partition cells | estimate 22,000 | 21,192 synthesized, 21,957 placed | r18 |
-| Top cells (partitions aside) | estimate 19,000; at most 57,000 synthesized | 97,728 synthesized (missed) | signoff/pending |
+| Top cells (partitions aside) | estimate 19,000; at most 57,000 synthesized | 97,728 synthesized; 89,915 by the size check, buffers and ties aside (missed) | signoff/pending |
 | Partition outline | 1:2 at 58% | 56.70 x 113.40 um, 57.5% at the floorplan | flow/scripts/check_floorplan.tcl |
 | SLVT share | at most 28% | 10.6% partition (routed), 12.7% top (clock tree) | r18, r29 |
 | Static IR drop, partition share | at most 1% | 0.365% (2.30 mV) | r20 |
 | Partition power at TT | (recorded) | 3.85 mW | r20 |
 | Partition LVS and DRC | no class beyond a stock block's | no verdict on the final database: lvs over 42 GB of memory, drc windows of 13 to 166 minutes (open) | r20 |
-| Top global routing | no overflow | 0 overflows, 24.4% of tracks (18,446 in r27) | r29 |
-| Top setup and hold before detailed routing | at least 0 | -244.6 ps setup at SS, +1.5 ps hold at FF (missed) | r29 (repair on global routes) |
-| Top detailed routing, GDS, IR, DRC, LVS | see the plan | not reached in this pass | r29 |
+| Top global routing | no overflow | 0 overflows, 24.3% of tracks (18,446 in r27) | r31 |
+| Top setup and hold before detailed routing | at least 0 | -77.6 ps setup at SS, -64.1 ps hold at FF (missed) | r31 (repair on global routes) |
+| Top detailed routing, GDS, IR, DRC, LVS | see the plan | detailed routing: 89,123 violations after the first pass; no GDS yet | r31 |
 
 Items not met stand in signoff/pending with their figures.
 
@@ -63,13 +63,15 @@ check of the partition ran on its final database (run r20, in groups, since a fu
 for memory): all pass or do not apply but rtl, clocks, lvs and drc, each in signoff/pending.
 
 Open (each stands in signoff/pending with its figure):
-- The top reached detailed routing on the partition's final views (run r29): global routing ends with no
-  overflow, but setup is -244.6 ps at SS after hold repair, on partition outputs into the alignment FIFO, and
-  core_clk spreads 165 ps across the hierarchy against 100 ps. The top has no GDS or full sign-off run yet.
-- Detailed routing of the top had not finished its first pass when this pass ended, and it could not connect 23
-  nets on SRAM pins, which stand off the M4 track grid. The top's ECO stage holds its repair back this pass, and
-  the partitions reach the M5 track grid only in the top's routing stage; the floorplan should place the
-  partitions and the banks on their pins' track grids.
+- The top reached detailed routing on the partition's final views, with the partitions and SRAM banks on their
+  pins' track grids (run r31): global routing ends with no overflow, and repair on the global routes leaves
+  -77.6 ps setup at SS and -64.1 ps hold at FF. The cause is the top's own clock tree, which clocks its
+  registers at 382 to 647 ps on the global routes where placement estimates gave 364 to 481 ps: branches of the
+  upper stages that join regions on either side of the partition row run long. The partitions' registers now lie
+  within the top's range (180.3 ps across the hierarchy against 100 ps, all of it the top's own spread).
+- The top's detailed route left 89,123 violations after its first pass, and had not finished when this pass
+  ended, so the top has no GDS or full sign-off run yet. The routing stage can resume from its repaired database
+  (`ROUTE_RESUME=1`).
 - The partition's `rtl` check fails because Yosys merges equal registers and widens small arrays (run r19). A
   synthesis that keeps them apart passes the check on a trial netlist, but needs both levels laid out again.
 - 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
