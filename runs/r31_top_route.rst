@@ -76,3 +76,25 @@ final reroute left -77.6 ps setup and -64.1 ps hold. The worst setup paths run b
 clocks differ by up to 164 ps (bank_odd[115]_reg at 503.8 ps into u_ul_combiner.a_value[246]_reg at 340.0 ps).
 The upper stages want repeaters placed along the row's edge for their long branches, or the lower regions a
 trunk of their own like the partitions'.
+
+Detailed routing
+----------------
+
+Detailed routing started on the repaired database with fill, at 8 threads and about 20 GB. Pin access found
+every macro pin on the grid, with no DRT-0073 or DRT-0255 error this time. The passes converge slowly:
+
+===== ========== ========== ================================================================
+Pass  Minutes    Violations Largest classes
+===== ========== ========== ================================================================
+0     30         89,123     eolKeepOut 21,281 on M2; shorts 10,376 on M2 and 5,133 on M3
+1     26         28,664     eolKeepOut 6,187 on M2 and 3,173 on M4; shorts 2,413 on M2
+2     25         26,128     eolKeepOut 5,597 on M2 and 3,061 on M4; shorts 2,174 on M2
+===== ========== ========== ================================================================
+
+The fourth pass had reached 30% (21,995) when the run was stopped to end this pass, so the top has no routed
+database. The partition, for comparison, went from 7,573 to 915 violations in its second pass. Global routing
+reached no overflow only with no capacity reserve on any layer, and the detailed router cannot use every track
+that the global router counts; the picture of the repaired database (runs/thames_fhm_grouted.png) shows the
+logic packed into the 9 um band between the partition row and the banks and into the columns beside the banks.
+A next run needs room there (a reserve of routing capacity that still routes without overflow), together with
+the upper stages of the clock tree.

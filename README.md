@@ -8,7 +8,7 @@ in eight 256 x 64 banks, decompressed, summed with saturation, recompressed and 
 The top level `thames_fhm` holds the buffers, the combiner and the APB3 register file, and places four copies of
 the hardened partition `ru_port`.
 
-![Partition after routing](runs/ru_port_final.png) ![Top after its clock tree](runs/thames_fhm_cts.png)
+![Partition after routing](runs/ru_port_final.png) ![Top after repair on its global routes](runs/thames_fhm_grouted.png)
 
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
 frame formats, registers, concurrent requests) and the review table.
@@ -16,7 +16,8 @@ frame formats, registers, concurrent requests) and the review table.
 ## Targets and results
 
 Bench, coverage and mutant figures come from the sign-off checks of this pass (the partition in run r20, the top
-beside run r31, both on RTL of the freeze); layout figures from the runs in runs/runs.csv. Figures that rest on
+beside run r31, both on RTL of the freeze); layout figures from the runs in runs/runs.csv, those of the top's runs
+r30 and r31 from the flow of commits 51553ec and 27acba5. Figures that rest on
 the typical-only SRAM views are estimates.
 
 | Target | Limit | Result | Run |
@@ -45,7 +46,7 @@ the typical-only SRAM views are estimates.
 | Partition LVS and DRC | no class beyond a stock block's | no verdict on the final database: lvs over 42 GB of memory, drc windows of 13 to 166 minutes (open) | r20 |
 | Top global routing | no overflow | 0 overflows, 24.3% of tracks (18,446 in r27) | r31 |
 | Top setup and hold before detailed routing | at least 0 | -77.6 ps setup at SS, -64.1 ps hold at FF (missed) | r31 (repair on global routes) |
-| Top detailed routing, GDS, IR, DRC, LVS | see the plan | detailed routing: 89,123 violations after the first pass; no GDS yet | r31 |
+| Top detailed routing, GDS, IR, DRC, LVS | see the plan | detailed routing: 89,123, 28,664 and 26,128 violations after three passes, stopped; no GDS yet | r31 |
 
 Items not met stand in signoff/pending with their figures.
 
@@ -69,9 +70,10 @@ Open (each stands in signoff/pending with its figure):
   registers at 382 to 647 ps on the global routes where placement estimates gave 364 to 481 ps: branches of the
   upper stages that join regions on either side of the partition row run long. The partitions' registers now lie
   within the top's range (180.3 ps across the hierarchy against 100 ps, all of it the top's own spread).
-- The top's detailed route left 89,123 violations after its first pass, and had not finished when this pass
-  ended, so the top has no GDS or full sign-off run yet. The routing stage can resume from its repaired database
-  (`ROUTE_RESUME=1`).
+- The top's detailed route converges slowly (89,123, 28,664 and 26,128 violations after three passes of about
+  25 minutes) and was stopped, so the top has no GDS or full sign-off run yet. Global routing reaches no overflow
+  only without a capacity reserve, and the band between the partition row and the banks is packed. The routing
+  stage can resume from its repaired database (`ROUTE_RESUME=1`).
 - The partition's `rtl` check fails because Yosys merges equal registers and widens small arrays (run r19). A
   synthesis that keeps them apart passes the check on a trial netlist, but needs both levels laid out again.
 - 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
