@@ -180,12 +180,15 @@ is an estimate.
      - The worst bank read into its output register arrives at 261 ps and meets with 649.8 ps to spare, which
        also covers the SS estimate of about 320 ps for the access.
    * - 13
-     - top clock trees r27, r28 and r29, partition clock tree r15
+     - top clock trees r27, r28, r29 and r31, partition clock tree r15
      - Missed. Inside the partition core_clk takes 177 to 206 ps (budget 250 ps). At the top the stock tree put
        registers at 486 to 799 ps. With the own script (r29, after repair, placement parasitics at SS) the
        partition pins are reached at 174 to 177 ps, the earliest partition register at 329 ps and the latest
        top register at 494 ps: 165 ps across the hierarchy against 100 ps, and top registers up to 144 ps past
-       their 350 ps budget.
+       their 350 ps budget. In r31 two buffers hold the partition pins back to 242 ps, which puts the partitions'
+       registers (about 397 to 453 ps) within the top's (363.8 to 480.6 ps); the stage's report reads 305.5 to
+       485.8 ps with derates, 180.3 ps, all of it the top's own spread. On the global routes the top registers
+       reach 382 to 647 ps, through long branches of the upper stages (runs/r31_top_route.rst).
    * - 14
      - ``signoff run signoff/ru_port.toml`` (run r18)
      - The partition drops 0.36% (2.29 mV) against its 1% share. The top's ir check needs a routed top, which
