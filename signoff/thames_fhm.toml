@@ -1,5 +1,8 @@
 include = "signoff/thames_fhm.limits.toml"
 design = "design.json"
+# The top holds about five times the partition's cells and four copies of its layout, so every tool's time-out is
+# four times the default.
+patience = 4
 
 [files]
 synth = "build/thames_fhm/synth.v"

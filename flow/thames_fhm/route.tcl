@@ -20,3 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setPlacementStatus FIRM
 }
 detailed_placement
+
+# Detailed routing of the top took 25 to 30 minutes a pass on 8 threads and fell slowly after its first pass
+# (89,123, 28,664 and 26,128 violations in run r31), so it stops after five passes and the violations that
+# remain are reported by the stage and by sign-off.
+set route_end_iterations 5
