@@ -90,3 +90,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["du_ul_tuser"]
+reason = "the uplink stream's TUSER is always 0 (Thames-FHM interface, Top-level ports)"
