@@ -8,7 +8,7 @@ in eight 256 x 64 banks, decompressed, summed with saturation, recompressed and 
 The top level `thames_fhm` holds the buffers, the combiner and the APB3 register file, and places four copies of
 the hardened partition `ru_port`.
 
-![Partition after routing](runs/ru_port_final.png) ![Top after repair on its global routes](runs/thames_fhm_grouted.png)
+![Partition after routing](runs/ru_port_final.png) ![Top GDS, M2 to M7, router violations in black (run r32)](runs/thames_fhm_final.png)
 
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
 frame formats, registers, concurrent requests) and the review table.
@@ -16,9 +16,9 @@ frame formats, registers, concurrent requests) and the review table.
 ## Targets and results
 
 Bench, coverage and mutant figures come from the sign-off checks of this pass (the partition in run r20, the top
-beside run r31, both on RTL of the freeze); layout figures from the runs in runs/runs.csv, those of the top's runs
-r30 and r31 from the flow of commits 51553ec and 27acba5. Figures that rest on
-the typical-only SRAM views are estimates.
+in run r32, both on RTL of the freeze); layout figures from the runs in runs/runs.csv, those of the top's runs
+r30 and r31 from the flow of commits 51553ec and 27acba5, and run r32 (the top's detailed route, GDS and sign-off
+checks) from the flow of commit bf2c37f. Figures that rest on the typical-only SRAM views are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -33,20 +33,24 @@ the typical-only SRAM views are estimates.
 | Top placed setup WNS at SS, final partition views | at least -48 ps | -8.8 ps (partitions and banks on their track grids) | r30 (placement stage) |
 | Partition routed setup and hold | at least 0 | +9.05 ps setup, +1.89 ps hold, both modes, all corners | r20 (sign-off checks on the final database) |
 | Partition core_clk insertion inside the partition | at most 250 ps | 177 to 206 ps at SS | r15 |
-| Top core_clk at top registers | 300 to 350 ps | 305.5 to 485.8 ps at SS with derates; up to 647 ps on global routes (missed) | r31 (clock-tree stage, global route) |
-| core_clk across the hierarchy | 100 ps | 180.3 ps, the partitions' registers (about 397 to 453 ps) within the top's (missed) | r31 (clock-tree stage) |
-| ru_tx_clk across the four partitions | 80 ps | 45.1 ps, registers at 188 to 233 ps | r29 (clock-tree stage) |
-| Gray-bus skew and per-bit delay | 200 ps and 800 ps | 11.8 ps and 110 ps on placement estimates | flow/scripts/gray_skew.py |
+| Top core_clk at top registers | 300 to 350 ps | 377.6 to 602.1 ps at SS on the final layout (missed); 305.5 to 485.8 ps after the tree | r32 (`make project-checks`), r31 (clock-tree stage) |
+| core_clk across the hierarchy | 100 ps | 224.5 ps on the final layout, the partitions' registers (478.8 to 538.3 ps) within the top's (missed) | r32 (`make project-checks`) |
+| ru_tx_clk across the four partitions | 80 ps | 39.0 ps, registers at 227.1 to 266.1 ps on the final layout | r32 (`make project-checks`) |
+| Gray-bus skew and per-bit delay | 200 ps and 800 ps | 23.3 ps and 223.4 ps on the final layout | r32 (flow/scripts/gray_skew.py) |
 | Partition cells | estimate 22,000 | 21,192 synthesized, 21,957 placed | r18 |
 | Top cells (partitions aside) | estimate 19,000; at most 57,000 synthesized | 97,728 synthesized; 89,915 by the size check, buffers and ties aside (missed) | signoff/pending |
 | Partition outline | 1:2 at 58% | 56.70 x 113.40 um, 57.5% at the floorplan | flow/scripts/check_floorplan.tcl |
-| SLVT share | at most 28% | 10.6% partition (routed), 12.7% top (clock tree) | r18, r29 |
+| SLVT share | at most 28% | 10.6% partition, 12.4% top, 11.6% both (final databases) | r32 (flow/scripts/floorplan_targets.tcl) |
 | Static IR drop, partition share | at most 1% | 0.365% (2.30 mV) | r20 |
 | Partition power at TT | (recorded) | 3.85 mW | r20 |
 | Partition LVS and DRC | no class beyond a stock block's | no verdict on the final database: lvs over 42 GB of memory, drc windows of 13 to 166 minutes (open) | r20 |
 | Top global routing | no overflow | 0 overflows, 24.3% of tracks (18,446 in r27) | r31 |
 | Top setup and hold before detailed routing | at least 0 | -77.6 ps setup at SS, -64.1 ps hold at FF (missed) | r31 (repair on global routes) |
-| Top detailed routing, GDS, IR, DRC, LVS | see the plan | detailed routing: 89,123, 28,664 and 26,128 violations after three passes, stopped; no GDS yet | r31 |
+| Top detailed routing | no violation | 7,720 violations after six passes, stopped there (missed) | r32 |
+| Top routed setup and hold | at least 0 | func: -206.0 ps setup at SS, -25.0 ps hold at FF; shift: -310.6 ps hold at SS (missed) | r32 (sign-off checks on the final database) |
+| Top clock pin slew at TT | at most 60 ps | 174.9 ps on 235 of 23,388 pins (missed) | r32 (sign-off checks) |
+| Top power and static IR drop | (recorded); at most 2% | 79.37 mW (52.50 mW of it in partitions and SRAMs, from their views); 1.354% (8.53 mV) | r32 (sign-off checks) |
+| Top DRC and LVS | no class beyond a stock block's | no verdict: see the open items | r32 |
 
 Items not met stand in signoff/pending with their figures.
 
@@ -59,34 +63,39 @@ a report, a review or a failing test.
 Closed: the specification, the reference model and its generated cases, the RTL of both levels, the
 self-checking testbench (12 runs, passing at both levels, coverage and mutants passing at both levels), the
 constraints of both modes, synthesis, floorplans, scan insertion and placement of both levels with placed setup
-within the target, and the partition through its own clock trees, routing, ECO, GDS and views. Every sign-off
-check of the partition ran on its final database (run r20, in groups, since a full run was stopped by the kernel
-for memory): all pass or do not apply but rtl, clocks, lvs and drc, each in signoff/pending.
+within the target, the partition through its own clock trees, routing, ECO, GDS and views, and the top through
+detailed routing, fill and GDS (run r32). Every sign-off check ran at both levels on their final databases, in
+groups, since a whole run was stopped by the kernel for memory (the partition in run r20, the top in run r32),
+and `make project-checks` ran on the final views of both levels (run r32).
 
 Open (each stands in signoff/pending with its figure):
-- The top reached detailed routing on the partition's final views, with the partitions and SRAM banks on their
-  pins' track grids (run r31): global routing ends with no overflow, and repair on the global routes leaves
-  -77.6 ps setup at SS and -64.1 ps hold at FF. The cause is the top's own clock tree, which clocks its
-  registers at 382 to 647 ps on the global routes where placement estimates gave 364 to 481 ps: branches of the
-  upper stages that join regions on either side of the partition row run long. The partitions' registers now lie
-  within the top's range (180.3 ps across the hierarchy against 100 ps, all of it the top's own spread).
-- The top's detailed route converges slowly (89,123, 28,664 and 26,128 violations after three passes of about
-  25 minutes) and was stopped, so the top has no GDS or full sign-off run yet. Global routing reaches no overflow
-  only without a capacity reserve, and the band between the partition row and the banks is packed. The routing
-  stage can resume from its repaired database (`ROUTE_RESUME=1`).
-- The partition's `rtl` check fails because Yosys merges equal registers and widens small arrays (run r19). A
-  synthesis that keeps them apart passes the check on a trial netlist, but needs both levels laid out again.
+- The top's detailed route stopped after six passes with 7,720 violations (2,379 shorts in sign-off), most in
+  the 9 um band between the partition row and the SRAM banks and beside the north-east corner of partition 3,
+  where placement packed combiner logic into the east margin. The top went to GDS without an ECO.
+- Top timing on the final database (sign-off): setup -206.0 ps at SS and hold -25.0 ps at FF in func, hold
+  -310.6 ps in shift, which the flow does not repair; flat timing of both levels agrees (-223.9 ps setup). The
+  flow's own extraction read -24.7 ps setup, so its repairs work from figures 181 ps better than sign-off's.
+- The top's clock tree: core_clk reaches its registers at 377.6 to 602.1 ps against 300 to 350 ps, 224.5 ps
+  across the hierarchy against 100 ps, through long branches of the upper stages that join regions on either
+  side of the partition row; clock pin slew reaches 174.9 ps at TT against 60 ps on 235 pins.
+- Slew misses on the scan-enable tree, the clock gates' SE pins and the core clock mux select (1,396 pins at
+  SS), nets that the flow's timing holds constant and never repairs; 555 top ports without a buffer.
+- The `rtl` check fails at both levels because Yosys merges equal registers and widens small arrays (run r19;
+  3,566 of 23,509 registers at the top). A synthesis that keeps them apart passes the check on a trial netlist
+  of the partition, but needs both levels laid out again.
 - 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
-- The partition's `lvs` check needs more than 42 GB on this 47 GB machine (a row starting with 'tool:'; the
-  router's violation count and the stream's layout checks stand in, without comparing the GDS with the netlist),
-  and the kit's DRC deck took 13 to 166 minutes a window, so neither has a verdict on the final database.
+- No `drc` or `lvs` verdict at either level. The partition's `lvs` needs more than 42 GB on this 47 GB
+  machine (a row starting with 'tool:'; the router's violation count and the stream's layout checks stand in,
+  without comparing the GDS with the netlist), and the kit's DRC deck took 14 to 166 minutes a 10 um window.
+  At the top, see run r32.
+- The top's `levels` and `record` checks need whole sign-off runs, which this machine's memory has not allowed.
 - The top's synthesized size is five times its estimate and misses the size check.
-- Item open with the tool: the partition views carry checks against both scan_clk and the functional clocks, and
-  the partitions' own clock muxes choose between them inside, out of sign-off's sight. Its `constrained` check
-  therefore asks for bounds between those clocks at the partition pins, which the top declares physically
-  exclusive. The row starts with 'tool:'; the partition's own sign-off run, which sees its muxes, stands in.
-  Tried again with signoff 1.6d: the same items fail.
-- The project's own flat timing, clock-tree, Gray-bus, floorplan and scan checks need the top's final layout.
+- Items open with the tool: the partition views carry checks against both scan_clk and the functional clocks,
+  and the partitions' own clock muxes choose between them inside, out of sign-off's sight. Its `constrained`
+  and `crossings` checks therefore ask for bounds between those clocks at the partition pins and for a scheme
+  on 9,701 crossings into the partitions, which the top declares physically exclusive. The rows start with
+  'tool:'; the partition's own sign-off run, which sees its muxes, stands in. The `constrained` items, tried
+  again with signoff 1.6d, fail as before.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
 they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
