@@ -43,7 +43,8 @@ Sign-off
 
 signoff 1.6d, with ``patience = 4``. A full run had been stopped by the kernel for memory at the partition, so
 the checks ran in groups, each with its own output folder, under a watch that stops a group past a memory cap.
-The results of each group are in the table of the sign-off checks below.
+The table gives each group's result; runs/r32_signoff_excerpt.txt holds each check's verdict line and first
+failed item from the groups' logs.
 
 ============================================================ ============================================ =========== ========
 Group                                                        Result                                       Peak memory Time
@@ -69,9 +70,20 @@ routing                                                      open: no open net, 
 gatesim                                                      every item passes (only the pending row of   4.4 GB      16 min
                                                              before fails): the bench on the synthesized
                                                              and the final netlist
-lvs                                                          no verdict yet: see below                    (below)     (below)
-drc                                                          no verdict yet: see below                    (below)     (below)
+lvs                                                          no verdict: stopped at a 22 GB cap, after    22.0 GB     82 min
+                                                             an hour under 5 GB
+drc                                                          no verdict: 150 windows of 10 um cut in 83   16.5 GB     87 min
+                                                             minutes, then stopped at a 16 GB cap 3
+                                                             minutes into the deck (6 jobs); no window
+                                                             finished
 ============================================================ ============================================ =========== ========
+
+At the partition, ``lvs`` needs more than 42 GB of this 47 GB machine (run r20; tried again in this pass with
+signoff 1.6d beside the top's detailed route, it passed a 20 GB cap within about 10 minutes). ``drc`` at the
+partition, tried again with 4 jobs, finished two windows, in 14 and 64 minutes (17,225 and 17,744 markers,
+M5.AUX.3 among them as before), and was stopped at 98 minutes by an 8 GB cap. Neither level has a ``drc`` or
+``lvs`` verdict. The deck's KLayout processes outlived the stop of the top's ``drc`` group and were ended by
+hand.
 
 The main figures of these groups: setup -206.0 ps at SS and hold -25.0 ps at FF in func (1,360 and 91
 endpoints), hold -310.6 ps at SS, -283.4 ps at TT and -273.5 ps at FF in shift, output hold -184.7 ps at

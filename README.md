@@ -86,8 +86,10 @@ Open (each stands in signoff/pending with its figure):
 - 20 partition clock pins reach 64.0 ps of slew at TT against 60 ps.
 - No `drc` or `lvs` verdict at either level. The partition's `lvs` needs more than 42 GB on this 47 GB
   machine (a row starting with 'tool:'; the router's violation count and the stream's layout checks stand in,
-  without comparing the GDS with the netlist), and the kit's DRC deck took 14 to 166 minutes a 10 um window.
-  At the top, see run r32.
+  without comparing the GDS with the netlist), and the kit's DRC deck took 13 to 166 minutes a 10 um window.
+  At the top (run r32), lvs was stopped at a 22 GB memory cap after 82 minutes (a 'tool:' row, as at the
+  partition; sign-off's routing check, 2,379 shorts and no open net, stands in), and drc at a 16 GB cap 3
+  minutes into its deck, with no window finished.
 - The top's `levels` and `record` checks need whole sign-off runs, which this machine's memory has not allowed.
 - The top's synthesized size is five times its estimate and misses the size check.
 - Items open with the tool: the partition views carry checks against both scan_clk and the functional clocks,
