@@ -57,6 +57,21 @@ foreach name [split [string trim [read $source]] \n] {
   }
 }
 close $source
+# OpenSTA passes no edge through a clock gate whose SE or enable is held constant, so with scan_en held the
+# registers behind the gates would go untimed here while sign-off times them. As in the project's flat timing,
+# the case analysis on scan_mode moves to the select pins of the level's own clock muxes (A2 from the inverted
+# scan_mode, B2 from scan_mode), which still pass scan_clk, and scan_en is left free, so that the functional
+# and the scan inputs of every register are both held against the skew of shift mode.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set clock_muxes [get_cells -quiet *clock_mux.u_mux]
+if {[llength $clock_muxes] == 0} {
+  error "shift: no clock mux found"
+}
+foreach cell $clock_muxes {
+  set_case_analysis 0 [get_pins [get_full_name $cell]/A2]
+  set_case_analysis 1 [get_pins [get_full_name $cell]/B2]
+}
+puts "shift: case analysis on the selects of [llength $clock_muxes] clock muxes, scan_en free"
 report_stage shift_before
 puts "shift: [llength $held] nets into functionally tight endpoints held"
 

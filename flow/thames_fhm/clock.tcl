@@ -61,7 +61,7 @@ set clock_trunks {
   }
   scan_clk {
     {80.0 121.5} {
-      {{30.0 120.5} {u_port0/scan_clk u_apb_clock_mux.u_mux/B1}}
+      {{30.0 120.5} {u_port0/scan_clk {{3.0 121.0} {u_apb_clock_mux.u_mux/B1}}}}
       {{141.0 125.0} {u_port1/scan_clk u_core_clock_mux.u_mux/B1}}
       {{216.1 120.5} {u_port2/scan_clk u_port3/scan_clk}}
     }
@@ -78,14 +78,32 @@ set clock_trunks {
 # registers.
 set clock_trunk_delays {
   core_clk {147.4 121.5} {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  scan_clk {3.0 121.0} {
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+  }
 }
 
+# In shift mode scan_clk reaches the APB registers through the APB clock mux, whose tree has four stages over
+# 48 registers, and the core registers through the core clock mux and its tree of eight stages. On the clock-tree
+# database of run r34 the APB registers were clocked at 218 to 269 ps at SS (median 245 ps) and the core's leaf
+# registers at 408 to 497 ps (median 452 ps), and sign-off read shift hold -180.2 ps at SS from the APB's held
+# write data into its core capture registers, and output hold misses at the APB read data, whose budget refers
+# to scan_clk's mean arrival. A chain on the scan_clk branch into the APB mux alone, which functional mode does
+# not pass, holds the APB registers back to the core's median: a BUFx4f of SLVT added 14.8 ps at SS in a trial
+# of eight on that database, and the chain's node buffer about 20 ps. The chain is of the tree's own kind of
+# cell, so that it follows the core tree across the corners.
+#
 # A clock gate drives its registers like a leaf buffer, so a gate with more registers than a leaf, or with
 # registers spread over the die (the framer's message buffer takes 1,830 behind one), is copied. Each copy
 # drives at most clock_gate_sinks registers of one area, found by halving the group across its longer side.
-# The copies share the enable net, which repair then buffers.
-set clock_gate_sinks 32
-set clock_gate_span 50
+# The copies share the enable net, which repair then buffers. An ICGx4 drives less than a leaf's BUFx16f: with up
+# to 32 registers over 50 um, sign-off read 82.1 ps of clock pin slew at TT (limit 60 ps) on 99 pins behind ten
+# copies in run r34, 19 to 32 registers over 28 to 49 um each, and none behind a leaf buffer. Half that load
+# and span per copy halves the gate's load.
+set clock_gate_sinks 16
+set clock_gate_span 30
 
 proc split_sinks {members} {
   set xs {}
