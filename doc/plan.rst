@@ -251,4 +251,15 @@ domain's root, so paths between domains, which functional mode bounds as crossin
 against the skew between the domains' trees. After its clock trees the top therefore has a shift stage of two
 sessions, since one session cannot read the shift constraints over the functional ones: the first lists the
 endpoints with under 300 ps of functional setup slack, and the second repairs shift-mode hold on every other
-endpoint. The partition's shift-mode paths are repaired in its ECO stage.
+endpoint. Like the flat timing, the second session holds the clock mux selects rather than scan_mode and leaves
+scan_en free, since OpenSTA passes no clock edge through a clock gate whose test enable is held, and the registers
+behind the gates would go untimed. The APB domain's tree is four stages deep and the core's eight, so in shift mode
+the APB registers would be clocked about 200 ps before the core's; a chain of buffers on the scan_clk branch into
+the APB clock mux, which functional mode does not pass, holds them back to the core's median. The partition's
+shift-mode paths are repaired in its ECO stage.
+
+The top's ECO stage repairs its routed database incrementally. It reads an extraction made in a session of its
+own (extraction drops the router's patches from a session's database), sizes and buffers the setup paths, puts
+delay cells in front of hold endpoints, legalises only the new and resized cells with a site free on each side,
+and routes again only the nets on those cells and on the cells beside them. The partition's ECO stage routes every
+net again.

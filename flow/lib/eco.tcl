@@ -26,7 +26,22 @@ proc eco_extract {name} {
     }
   }
 }
-eco_extract routed
+# A level that repairs incrementally (eco_incremental) keeps the routed wiring in this session, and extraction drops
+# the router's patches from a session's database, so its extraction runs in a session of its own.
+proc eco_extract_apart {db name} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $::build/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $::build/$name.spef
+  }
+}
+set incremental [expr {[info exists eco_incremental] && $eco_incremental}]
+if {$incremental} {
+  eco_extract_apart $build/routed.odb routed
+} else {
+  eco_extract routed
+}
 report_stage routed
 
 # the stage repairs only a database with a miss, and then with margins
@@ -39,6 +54,8 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
   # extraction has dropped the router's patches from the session, so the routed file itself is kept
   puts "eco: nothing to repair"
   file copy -force $build/routed.odb $build/eco.odb
+} elseif {$incremental} {
+  source flow/lib/eco_incremental.tcl
 } elseif {[info exists eco_hold_back] && $eco_hold_back} {
   # a level may keep its routed database as it is, with its misses reported above
   puts "eco: repair held back by the level, [sta::worst_slack -max] ps setup, [sta::worst_slack -min] ps hold, $route_violations router violations"

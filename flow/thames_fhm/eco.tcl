@@ -1,13 +1,21 @@
-# repair margins on the routed database, in ps, and the delay cell for hold
+# Repair margins on the routed database, in ps, and the delay cell for hold. The stage reads the same extraction
+# as sign-off, and hold at FF on run r34's routed database read -6.5 ps in both; 1,073 endpoints lay under 15 ps
+# there, against 22 under 0 ps, so the margin is kept small to leave the routed wiring mostly as it is.
 set eco_setup_margin 0
-set eco_hold_margin 15
+set eco_hold_margin 5
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 # instances resized or buffered by hand, as {instance master} pairs
 set eco_resize {}
 
-# The ECO's repair routes every net again, which at the top takes as long as the detailed route itself. In
-# this pass the routed top goes to the final stage as it is, and its misses stand in the pending list.
+# The library's full ECO routes every net again, which at the top takes as long as the detailed route itself. The
+# library's incremental ECO, which routes again only the nets on new, resized and moved cells, was tried on the
+# routed top of run r35: its repair took setup at SS from -121.7 to -38.9 ps on global-route estimates of the
+# changed nets, but the detailed router stopped four times at a scan-enable pin without an access point
+# (DRT-1231), each time at another register, after the nets around the last one had been freed, and the trial was
+# stopped before its fifth and last round. So the routed top goes to the final stage as it is, and its misses
+# stand in the pending list.
+set eco_incremental 0
 set eco_hold_back 1
 
 # the stage's figures come from the extraction read back into each timing corner (see the library's ECO stage)
