@@ -258,8 +258,9 @@ the APB registers would be clocked about 200 ps before the core's; a chain of bu
 the APB clock mux, which functional mode does not pass, holds them back to the core's median. The partition's
 shift-mode paths are repaired in its ECO stage.
 
-The top's ECO stage repairs its routed database incrementally. It reads an extraction made in a session of its
-own (extraction drops the router's patches from a session's database), sizes and buffers the setup paths, puts
-delay cells in front of hold endpoints, legalises only the new and resized cells with a site free on each side,
-and routes again only the nets on those cells and on the cells beside them. The partition's ECO stage routes every
-net again.
+The partition's ECO stage repairs its routed database and routes every net again. At the top that would take as
+long as the detailed route itself, and the routed top goes to the final stage as it is. The flow library also
+holds an incremental ECO, which reads an extraction made in a session of its own, sizes and buffers the setup
+paths, puts delay cells in front of hold endpoints, legalises only the new and resized cells and routes again only
+the nets on them and the small nets beside them; on the top of run r35 the detailed router stopped in it at scan
+pins without an access point, so no level uses it yet.
