@@ -176,22 +176,25 @@ is an estimate.
        repair put behind its ``dl_data`` pin take 336 ps (runs/r32_top_final.rst). On the final layout of run
        r33 (same flat setup, slow corner) the worst path through a partition's ``dl_data`` pins, into
        ``u_port0/in_data[105]_reg``, meets with 4.5 ps to spare (runs/r33_top_route.rst), and on that of run
-       r34, into ``u_port0/in_data[75]_reg``, with 59.8 ps (runs/r34_top_route.rst).
+       r34, into ``u_port0/in_data[75]_reg``, with 59.8 ps (runs/r34_top_route.rst), and on that of run r35,
+       into the same register, with 66.9 ps (runs/r35_top_route.rst).
    * - 11
      - top clock trees r27 (stock builder), r28 (own script, before repair) and r29 (own script, repaired)
      - ru_tx_clk reaches the partitions' registers at 205 to 260 ps with 54.3 ps of skew in r27, within 350 ps
        and 80 ps. In r29 the trunk reaches the four partition pins at 72.0 to 82.6 ps and the partitions'
        registers at 188 to 233 ps, with 45.1 ps of skew. On the final layout of run r32 (flat, slow corner) the
        partitions' registers take it at 227.1 to 266.1 ps, 39.0 ps of skew, on that of run r33 at 225.2 to
-       260.6 ps, 35.4 ps of skew (runs/r33_top_route.rst), and on that of run r34 at 210.5 to 250.1 ps, 39.6 ps
-       of skew (runs/r34_top_route.rst).
+       260.6 ps, 35.4 ps of skew (runs/r33_top_route.rst), on that of run r34 at 210.5 to 250.1 ps, 39.6 ps
+       of skew (runs/r34_top_route.rst), and on that of run r35 at 206.0 to 236.1 ps, 30.1 ps of skew
+       (runs/r35_top_route.rst).
    * - 12
      - top placement r26, SRAM access derated by 10% in the constraints
      - The worst bank read into its output register arrives at 261 ps and meets with 649.8 ps to spare, which
        also covers the SS estimate of about 320 ps for the access. On the routed top of run r32 (flat, slow
        corner) the worst bank read, into ``bank_data[117]_reg``, meets with 446.6 ps to spare, and on that of run
        r33, into ``bank_data[107]_reg``, with 645.9 ps (runs/r33_top_route.rst), and on that of run r34, into
-       ``bank_data[116]_reg``, with 606.0 ps (runs/r34_top_route.rst).
+       ``bank_data[116]_reg``, with 606.0 ps (runs/r34_top_route.rst), and on that of run r35, into
+       ``bank_data[506]_reg``, with 639.4 ps (runs/r35_top_route.rst).
    * - 13
      - top clock trees r27, r28, r29 and r31, partition clock tree r15
      - Missed. Inside the partition core_clk takes 177 to 206 ps (budget 250 ps). At the top the stock tree put
@@ -209,9 +212,13 @@ is an estimate.
        275.7 ps and the partitions' registers at 465.3 to 517.0 ps: 148.1 ps across the hierarchy
        (runs/r33_top_route.rst). On that of run r34 the top registers and SRAMs take it at 341.9 to 470.6 ps, the
        partition pins at 250.9 to 254.4 ps and the partitions' registers at 431.4 to 481.2 ps: 139.3 ps across the
-       hierarchy (runs/r34_top_route.rst).
+       hierarchy (runs/r34_top_route.rst). On that of run r35, with the clock gates copied for 16 registers each,
+       the top registers and SRAMs take it at 355.1 to 503.3 ps, the partition pins at 262.8 to 271.6 ps and the
+       partitions' registers at 443.6 to 499.2 ps: 148.2 ps across the hierarchy (runs/r35_top_route.rst).
    * - 14
-     - ``signoff run signoff/ru_port.toml`` (run r18), ``signoff run signoff/thames_fhm.toml --only power,ir`` (runs r32, r33 and r34)
+     - ``signoff run signoff/ru_port.toml`` (run r18), ``signoff run signoff/thames_fhm.toml --only power,ir`` (runs r32 to r35)
      - The partition drops 0.36% (2.29 mV) against its 1% share. The top (run r32, sign-off's ir check on the
        final database) drops 1.354% (8.53 mV) against 2%, in run r33 1.269% (7.99 mV) and in run r34 1.804%
-       (11.37 mV), with the partitions' and SRAMs' power only as their views state it.
+       (11.37 mV), with the partitions' and SRAMs' power only as their views state it. In run r35, with the
+       clock gates copied for 16 registers each, it drops 2.045% (12.9 mV) on VSS at a clock buffer near the core
+       clock mux, over the limit (runs/r35_top_route.rst).

@@ -53,3 +53,9 @@ r34,thames_fhm,groute,-152.8,-6160.0,-7.9,0,,17061.9,103131,47.3,24.1% of tracks
 r34,thames_fhm,grepair,-26.1,-119.8,12.6,,,17155.7,104104,47.5,
 r34,thames_fhm,route,-45.3,-2277.2,-6.5,,89,29692.5,104104,82.3,six detailed-route passes in 67 min; extraction read back into each corner; area with fill
 r34b,thames_fhm,route,,,,,0,,104104,,route stage resumed from the repaired database of r34 with the pass limit at 64: 0 violations after the 43rd pass (89 after the sixth); not taken further
+r35,thames_fhm,cts,9.1,0.0,12.8,,,17385.0,104020,48.2,clock-gate copies of at most 16 registers over 30 um; 14 buffers on the APB mux's scan_clk branch
+r35,thames_fhm,shift,,,12.8,,,17447.8,105097,48.3,shift-mode hold at FF with scan_en free (gated registers timed): -60.1 to +12.8 ps with 1077 buffers
+r35,thames_fhm,groute,-135.3,-7159.3,3.5,0,,17447.8,105097,48.3,
+r35,thames_fhm,grepair,2.8,0.0,14.8,,,17512.7,105636,48.5,
+r35,thames_fhm,route,-121.7,-8421.5,-12.5,,2,29692.5,105636,82.3,52 detailed-route passes in 90 min; 2 violations left; extraction read back into each corner; area with fill
+r35,thames_fhm,eco,,,,,,,,,incremental ECO trial on the routed database: repair -121.7 to -38.9 ps on estimates; detailed route stopped at DRT-1231 four times; not used
