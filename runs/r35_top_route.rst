@@ -94,7 +94,8 @@ again was not traced.
 Sign-off
 --------
 
-signoff 1.6d on the final database, in groups, each with its own output folder. lock, design, coverage, mutants,
+signoff 1.6d on the final database, in groups, each with its own output folder (equiv, size and gatesim ran a
+second time after a first run found no synthesized netlist in the run's folder). lock, design, coverage, mutants,
 drc and lvs were not run (RTL and bench unchanged since run r32; drc and lvs had no verdict before, for time and
 memory); bench and goals ran again on the unchanged RTL and pass. runs/r35_signoff_excerpt.txt holds each
 check's status and its items that did not pass.
@@ -102,16 +103,16 @@ check's status and its items that did not pass.
 =================================================== =================================================
 Group                                               Result
 =================================================== =================================================
-structure, crossings, frozen, placement, macros,    8 pass, clocks among them once its pending row is
-grid, antenna, corners, parasitics, slack,          gone; rtl, crossings, slack, electrical,
-electrical, clocks, sdc, constrained, exceptions,   constrained, levels and record open; frozen,
-levels, faults, rebuilt, rtl, record                antenna, rebuilt and faults not applicable
+structure, crossings, frozen, placement, macros,    8 pass; clocks fails only on its own pending
+grid, antenna, corners, parasitics, slack,          row, which this record removes; rtl, crossings,
+electrical, clocks, sdc, constrained, exceptions,   slack, electrical, constrained, levels and record
+levels, faults, rebuilt, rtl, record                open; frozen, antenna, rebuilt and faults n/a
 routing                                             open: 2 violations, no open net
 power, ir                                           power passes (82.79 mW); ir fails: 2.045% on VSS
 bench, goals                                        both pass
 size, structure                                     structure passes, size open (89,915 cells)
 equiv                                               passes
-gatesim                                             GATESIM_RESULT
+gatesim                                             passes
 =================================================== =================================================
 
 The clocks check's only failing item was its pending row, which no longer matched a miss: every clock pin is
