@@ -43,14 +43,15 @@ overflow.
 ====== ========== ========== ====== ========== ==========
 Pass   Minutes    Violations Pass   Minutes    Violations
 ====== ========== ========== ====== ========== ==========
-0      18.6       60,263     8      4.3        36
-1      15.6       12,220     9      4.3        36
-2      11.6       10,300     10     3.2        21
-3      6.5        966        11     0.6        18
-4      2.0        288        14     6.0        6
-5      1.1        116        16     2.4        2
-6      0.6        47         17-51  0.0-0.8    2
-7      4.1        39
+0      18.6       60,263     9      4.3        36
+1      15.6       12,220     10     3.2        21
+2      11.6       10,300     11     0.6        18
+3      6.5        966        12     0.7        16
+4      2.0        288        13     0.5        16
+5      1.1        116        14     6.0        6
+6      0.6        47         15     0.3        6
+7      4.1        39         16     2.4        2
+8      4.3        36         17-51  0.0-0.8    2
 ====== ========== ========== ====== ========== ==========
 
 Detailed routing took 1 h 30 min with a peak of 21.0 GB and ended after its 52nd pass with 2 violations, an M6
@@ -64,8 +65,10 @@ The worst path, ``u_ul_align.consume_select[38]_reg`` to ``entry_head_page[192]_
 the partition row down the east margin to the south strip and back: ``place9841`` at (274.5, 131.2) um drives
 ``place9838`` at (274.3, 2.4) um, whose net climbs again to (278.5, 108.5) um, and that BUFx16f stage alone takes
 142.8 ps at SS, ``rebuffer19577`` 106.0 ps and ``_106235_`` 157.6 ps. Cells of ``ul_align``'s paths stand in the
-south strip, 130 um from the rest of their logic; placement, not routing, sets that. Launch and capture clocks
-differ by 52 ps on that path (393.7 and 341.5 ps).
+south strip, 130 um from the rest of their logic. They stood there on the global routes too, where every path met,
+so the global-route estimate of such long nets is far from the extraction; whether to keep the cells out of the
+strip or to judge these nets with a stricter estimate was not decided. Launch and capture clocks differ by 52 ps
+on that path (393.7 and 341.5 ps).
 
 The incremental ECO
 -------------------
@@ -81,6 +84,9 @@ that, on run r34's database routed to 0 violations (run r34b), each time on 8 or
   ``eaxc_id[246]_reg/SI``; in a third trial, with the nets within 2 um of the named pins freed instead, the next
   round in the same session went past both pins to 80% of its first pass, and was stopped there to free the
   machine;
+- on this run's routed database, first with every net of the 1 um ring freed: stopped at the scan-enable pins of
+  ``u_ul_align.g_port[1].u_store.next_valid[26]_reg`` and then ``u_ul_framer.message[1999]_reg``, and was stopped
+  by hand to change the settings below;
 - on this run's routed database, with registers kept from resizing and the ring limited to nets of at most eight
   pins: repair -121.7 to -38.9 ps at SS on global-route estimates of the changed nets (223 cells new, resized or
   moved; 2,732 nets freed, 3 delay cells), then DRT-1231 in four successive rounds, at the scan-enable pins of

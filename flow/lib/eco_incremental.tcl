@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Registers keep their masters. A resized register rewires its scan-enable and clock nets, each of which reaches
-# dozens of registers across an area, and on run r35's routed top the detailed router then stopped at one far pin
-# of such a net after another for want of an access point among the kept wires (DRT-1231).
+# Registers keep their masters, so that their scan-enable and clock nets, each of which reaches dozens of
+# registers across an area, are not routed again for them. In the trial on run r35's routed top this did not keep
+# the detailed router from stopping at scan-enable pins (DRT-1231).
 set registers [all_registers -cells]
 set_dont_touch $registers
 

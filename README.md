@@ -82,7 +82,7 @@ Open (each stands in signoff/pending with its figure):
   passes at SS and TT: the APB domain's scan clock is held back to the core's by a chain on its mux's scan_clk
   branch, and the shift stage times the registers behind clock gates. Setup fell from +2.8 ps on the global routes
   to -121.7 ps routed, over nets of ul_align that run from the band above the partition row down the east margin
-  to the south strip and back (a placement matter, not yet addressed). The top goes to GDS without an ECO: an
+  to the south strip and back, whose global-route estimate fell far short of the extraction (not yet addressed). The top goes to GDS without an ECO: an
   incremental ECO in the flow library cut setup to -38.9 ps on estimates, but its detailed route stopped at a
   scan pin without an access point (DRT-1231) four times, and no level uses it. Flat timing of both levels reads
   the same setup and hold, and -17.6 ps of shift hold at the fast corner. The partition's ECO stage still decides
