@@ -60,6 +60,15 @@ foreach {left right} [list [ord::dbu_to_microns [[$block getCoreArea] xMin]] $x(
   $blockage setSoft
 }
 
+# no logic in the strip south of the row, which the plan keeps for routing: the ru_tx_clk trunk and the lane nets.
+# Run r35's placement put 325 registers and 1,180 other cells there, among them alignment write registers, port
+# settings and their logic, which reach the rest of the top only through a margin or a channel: its worst setup
+# path ran from the band down the east margin to the strip and back, and lost 124 ps from the global routes to
+# the extraction. Soft, like the others, so that the trunk's buffers and the lane ports' buffers still stand here.
+set blockage [odb::dbBlockage_create $block [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+  [[$block getCoreArea] xMax] [ord::microns_to_dbu $partition_y]]
+$blockage setSoft
+
 # macro band above the band of alignment write registers. Banks face their pins (west edge in R0) to a
 # logic channel in mirrored pairs: port 0 and 1, the downlink pairs either side of the centre, port 2 and 3.
 # The banks' M4 pins are centred 12 nm above a multiple of 48 nm from the macro's origin, as the M4 tracks are
