@@ -186,8 +186,11 @@ The top die is 289.98 x 255.96 um. Its width holds the partition row (4 x 56.70 
 the lane pins below it, and its height holds the partitions 5.4 um above the south edge, a band of 20 um for the
 alignment write registers and the wires to the partitions' north pins, the macro band of two 256 x 64 banks
 stacked (138.8 to 223.8 um) and a north band for the DU side. The 14,995 um2 of top cells of the first synthesis
-fill about 45% of the rows outside macros and partitions. No logic stands between the partitions or in the
-margins west and east of the row, where a cell could reach the rest of the top only through the band or on M7.
+fill about 45% of the rows outside macros and partitions. No logic stands between the partitions, in the
+margins west and east of the row or in the strip south of it, where a cell could reach the rest of the top only
+through the band or on M7. Soft placement blockages cover all three, so that repeaters, the lane ports' buffers
+and the ru_tx_clk trunk can still stand there. The strip had none up to run r35, whose placement put 325
+registers and 1,180 other cells in it.
 
 The band was 9 um (a die of 289.98 x 245.16 um) up to run r32. The partitions block M2 to M6 and M7 runs
 vertical, so every horizontal wire to a partition's north pins runs in the band; after six passes of detailed
@@ -228,14 +231,25 @@ and every timing figure that rests on an SRAM view is an estimate.
 Power
 -----
 
-Rails are on M1 and M2 and straps on M5 and M6 at both levels. The top adds M8 and M9 straps and uses M7 only for
-vias, to keep its tracks for signals. Over a partition the top's M8 straps lie on the partition's M6 pin straps at
-the same pitch and offset, so via stacks join them without M7 straps.
+Rails are on M1 and M2 at both levels. The partition's straps are on M5 and M6. The top's are on M5, M8 and M9, and
+it uses M6 and M7 only for vias, to keep their tracks for signals. Each rail has an M5 strap of 0.12 um, an M8
+strap of 0.49 um and an M9 strap of 1.6 um every 5.4 um. Over a partition the top's M8 straps cover the
+partition's M6 pin straps at the same pitch, each rail's strap widened on its own side of the 0.096 um gap, so via
+stacks join them without M7 straps.
 
 The static IR-drop limit of 3% of 0.63 V (18.9 mV) is shared as 1% (6.3 mV) inside a partition and 2% (12.6 mV) at
-the top, since the drops add. The top is fed at the hub's bumps above the core: each rail's bumps are 50 um apart in
-both directions, and each is a source on the M9 straps under a 16 um pad. Macro power is 2.0 mW per 256 x 128 bank
-and 1.2 mW per 256 x 64 bank, 12.8 mW for the twelve.
+the top, since the drops add. The top is fed at the hub's bumps above the core, each rail's bumps 50 um apart in
+both directions: VDD at (20 + 50i, 20 + 50j) um and VSS half a pitch away at (45 + 50i, 45 + 50j) um, 30 and 25
+bumps over the die. Each bump's 16 um pad feeds the rail's M9 straps under it, and sign-off's IR check takes three
+points on each of those straps as the rail's sources (signoff/thames_fhm.bumps.toml, written by
+flow/scripts/bump_sources.py). Macro power is 2.0 mW per 256 x 128 bank and 1.2 mW per 256 x 64 bank, 12.8 mW for
+the twelve.
+
+Up to run r35 the IR check fed each rail over every M9 strap, which spreads the current more evenly than bumps
+can. Run r35's layout dropped 2.045% (12.9 mV) on VSS so, and 3.445% (21.7 mV) fed at the bumps, where M8 took a
+quarter of the grid's resistive loss and M9 a fifth. The M8 and M9 straps above were widened and doubled from run
+r36 for that reason. Clock buffers also keep away from the ends of rows beside a macro, whose rails are fed from
+one side only, since the worst points of run r35 were clock buffers there (the clock tree script).
 
 Flow
 ----

@@ -1,4 +1,4 @@
-include = "signoff/thames_fhm.limits.toml"
+include = ["signoff/thames_fhm.limits.toml", "signoff/thames_fhm.bumps.toml"]
 design = "design.json"
 # The top holds about five times the partition's cells and four copies of its layout, so every tool's time-out is
 # four times the default.
