@@ -359,6 +359,70 @@ proc pin_item {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
+# A row that ends beside a macro is fed only from the straps that cross it, since its rails end at the macro's
+# halo. In run r35 the static drop peaked at 12.9 mV on VSS (2.045%) where two branch buffers stood at such a
+# rail's end, 0.5 to 2 um past the last strap of an 8 um row between two banks, and the next four points were
+# clock buffers at row ends beside banks too. A buffer that the tree places itself therefore stands between the
+# first and the last strap that its row reaches, where the rails are fed from both sides.
+proc clock_fed_spans {} {
+  set block [ord::get_db_block]
+  set layer [lindex $::strap_connects 1]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {$straps eq {}} {
+    error "clock: no $layer straps on VDD or VSS"
+  }
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set xs {}
+    foreach strap $straps {
+      lassign $strap x bottom top
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $bottom <= [$box yMin] && $top >= [$box yMax]} {
+        lappend xs $x
+      }
+    }
+    if {$xs ne {}} {
+      set ::clock_fed_height [expr {[$box yMax] - [$box yMin]}]
+      dict lappend spans [expr {[$box yMin] / $::clock_fed_height}] \
+        [list [$box xMin] [$box xMax] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+  }
+  set ::clock_fed $spans
+  puts "clock: rows on [dict size $spans] sites' heights reach a $layer strap"
+}
+
+# the place (centre, dbu) moved along its row into the span between the row's first and last strap
+proc clock_fed_place {place} {
+  if {![info exists ::clock_fed]} {
+    clock_fed_spans
+  }
+  lassign $place x y
+  set key [expr {$y / $::clock_fed_height}]
+  if {![dict exists $::clock_fed $key]} {
+    return $place
+  }
+  foreach span [dict get $::clock_fed $key] {
+    lassign $span left right first last
+    if {$x >= $left && $x <= $right} {
+      if {$x < $first || $x > $last} {
+        incr ::clock_fed_moved
+      }
+      return [list [expr {min(max($x, $first), $last)}] $y]
+    }
+  }
+  return $place
+}
+
 # One buffer at the centre of its loads, or at a given place; returns its input pin. The net takes another
 # name than the buffer, since a parasitics file names a net's inner nodes NET:N and the reader then takes them
 # for pins of an instance of that name.
@@ -384,6 +448,7 @@ proc clock_buffer {name master loads {place {}}} {
       set band [expr {[lindex $::clock_row 3] + [ord::microns_to_dbu 1.35]}]
       lset place 1 [expr {max([lindex $place 1], $band)}]
     }
+    set place [clock_fed_place $place]
   }
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -558,9 +623,11 @@ proc build_clock_tree {} {
   foreach {port place masters} $::clock_trunk_delays {
     trunk_delay $port $place $masters
   }
+  set ::clock_fed_moved 0
   foreach {clock mux} $::clock_roots {
     clock_domain_tree $clock $mux
   }
+  puts "clock: $::clock_fed_moved tree buffers moved along their rows between the straps"
 }
 
 # Subtrees whose registers are clocked early get a smaller driver, one size a round, starting from the highest
