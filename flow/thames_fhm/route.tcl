@@ -12,6 +12,10 @@ set route_congestion_iterations 20
 # repair keeps 20% off the slew and load limits.
 set repair_slew_margin 20
 
+# Setup at SS fell 19 ps from the repaired global routes to the extraction in run r34 (-26.1 to -45.3 ps), so
+# repair on the global routes keeps 20 ps rather than the clock tree stage's 10.
+set setup_margin 20
+
 # In run r33 the first setup move of the repair on the global routes stopped with GRT-0229 (an edge usage of
 # 65535) inside the flow's incremental session, before any hold repair, so the top's repairs run in the
 # resizer's own incremental routing and the flow's session wraps only the detailed placement after them.
