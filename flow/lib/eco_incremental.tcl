@@ -1,7 +1,8 @@
 # Incremental ECO on a routed database, sourced by the ECO stage for a level that sets eco_incremental. No level
 # sets it since run r35, whose trial at the top stopped at DRT-1231 in four rounds (see the top's ECO file). The
-# failing pins were all scan-enable or scan-input pins of registers that the ECO had not changed; why their nets
-# needed routing again (a changed cell on the net, or a small net beside one) was not traced. The
+# failing pins were all scan-enable or scan-input pins of registers that the ECO had not changed. Run again on
+# that database with the detailed route in a session of its own, it stopped at the first of them once more, a
+# pin whose scan-enable net had kept its wires, so the stop does not come from the nets that the ECO frees. The
 # session has read the extracted parasitics into every corner. Only new, resized and moved cells change, and only
 # the nets on their pins and the small nets beside them lose their wires; every other wire stays as the detailed
 # router left it.

@@ -13,8 +13,9 @@ set eco_resize {}
 # routed top of run r35: its repair took setup at SS from -121.7 to -38.9 ps on global-route estimates of the
 # changed nets, but the detailed router stopped four times at a scan-enable pin without an access point
 # (DRT-1231), each time at another register, after the nets around the last one had been freed, and the trial was
-# stopped before its fifth and last round. So the routed top goes to the final stage as it is, and its misses
-# stand in the pending list.
+# stopped before its fifth and last round. With the route in a fresh session on the saved database it stopped at
+# the first of those pins again, whose net had kept its wires. So the routed top goes to the final stage as it is,
+# and its misses stand in the pending list.
 set eco_incremental 0
 set eco_hold_back 1
 
