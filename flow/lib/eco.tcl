@@ -26,8 +26,9 @@ proc eco_extract {name} {
     }
   }
 }
-# A level that repairs incrementally (eco_incremental) keeps the routed wiring in this session, and extraction drops
-# the router's patches from a session's database, so its extraction runs in a session of its own.
+# A level that repairs incrementally (eco_incremental) or by Vt swap alone (eco_vt_swap) keeps the routed wiring in
+# this session, and extraction drops the router's patches from a session's database, so its extraction runs in a
+# session of its own.
 proc eco_extract_apart {db name} {
   set ::env(EXTRACT_DB) $db
   set ::env(EXTRACT_SPEF) $::build/$name.spef
@@ -37,7 +38,8 @@ proc eco_extract_apart {db name} {
   }
 }
 set incremental [expr {[info exists eco_incremental] && $eco_incremental}]
-if {$incremental} {
+set vt_only [expr {[info exists eco_vt_swap] && $eco_vt_swap}]
+if {$incremental || $vt_only} {
   eco_extract_apart $build/routed.odb routed
 } else {
   eco_extract routed
@@ -56,6 +58,8 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
   file copy -force $build/routed.odb $build/eco.odb
 } elseif {$incremental} {
   source flow/lib/eco_incremental.tcl
+} elseif {$vt_only} {
+  source flow/lib/eco_vt.tcl
 } elseif {[info exists eco_hold_back] && $eco_hold_back} {
   # a level may keep its routed database as it is, with its misses reported above
   puts "eco: repair held back by the level, [sta::worst_slack -max] ps setup, [sta::worst_slack -min] ps hold, $route_violations router violations"

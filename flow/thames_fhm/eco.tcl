@@ -1,7 +1,6 @@
 # Repair margins on the routed database, in ps, and the delay cell for hold. The stage reads the same extraction
 # as sign-off, and hold at FF on run r34's routed database read -6.5 ps in both; 1,073 endpoints lay under 15 ps
 # there, against 22 under 0 ps, so the margin is kept small to leave the routed wiring mostly as it is.
-set eco_setup_margin 0
 set eco_hold_margin 5
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
@@ -14,10 +13,14 @@ set eco_resize {}
 # changed nets, but the detailed router stopped four times at a scan-enable pin without an access point
 # (DRT-1231), each time at another register, after the nets around the last one had been freed, and the trial was
 # stopped before its fifth and last round. With the route in a fresh session on the saved database it stopped at
-# the first of those pins again, whose net had kept its wires. So the routed top goes to the final stage as it is,
-# and its misses stand in the pending list.
+# the first of those pins again, whose net had kept its wires. So the top's ECO keeps every routed wire.
 set eco_incremental 0
-set eco_hold_back 1
+
+# Run r36 routed clean with setup at -44.1 ps at SS (TNS -242.6 ps), the worst three endpoints in the downlink
+# classifier. A Vt swap keeps each cell's outline and pins, so the routed wiring stays and no detailed route runs
+# again. The repair aims 10 ps past zero.
+set eco_vt_swap 1
+set eco_setup_margin 10
 
 # the stage's figures come from the extraction read back into each timing corner (see the library's ECO stage)
 set eco_annotate_corners 1
