@@ -176,8 +176,9 @@ is an estimate.
        repair put behind its ``dl_data`` pin take 336 ps (runs/r32_top_final.rst). On the final layout of run
        r33 (same flat setup, slow corner) the worst path through a partition's ``dl_data`` pins, into
        ``u_port0/in_data[105]_reg``, meets with 4.5 ps to spare (runs/r33_top_route.rst), and on that of run
-       r34, into ``u_port0/in_data[75]_reg``, with 59.8 ps (runs/r34_top_route.rst), and on that of run r35,
-       into the same register, with 66.9 ps (runs/r35_top_route.rst).
+       r34, into ``u_port0/in_data[75]_reg``, with 59.8 ps (runs/r34_top_route.rst), on that of run r35,
+       into the same register, with 66.9 ps (runs/r35_top_route.rst), and on that of run r36, into
+       ``u_port3/in_data[36]_reg``, with 75.0 ps (runs/r36_top_route.rst).
    * - 11
      - top clock trees r27 (stock builder), r28 (own script, before repair) and r29 (own script, repaired)
      - ru_tx_clk reaches the partitions' registers at 205 to 260 ps with 54.3 ps of skew in r27, within 350 ps
@@ -185,16 +186,18 @@ is an estimate.
        registers at 188 to 233 ps, with 45.1 ps of skew. On the final layout of run r32 (flat, slow corner) the
        partitions' registers take it at 227.1 to 266.1 ps, 39.0 ps of skew, on that of run r33 at 225.2 to
        260.6 ps, 35.4 ps of skew (runs/r33_top_route.rst), on that of run r34 at 210.5 to 250.1 ps, 39.6 ps
-       of skew (runs/r34_top_route.rst), and on that of run r35 at 206.0 to 236.1 ps, 30.1 ps of skew
-       (runs/r35_top_route.rst).
+       of skew (runs/r34_top_route.rst), on that of run r35 at 206.0 to 236.1 ps, 30.1 ps of skew
+       (runs/r35_top_route.rst), and on that of run r36 at 198.9 to 228.1 ps, 29.2 ps of skew
+       (runs/r36_top_route.rst).
    * - 12
      - top placement r26, SRAM access derated by 10% in the constraints
      - The worst bank read into its output register arrives at 261 ps and meets with 649.8 ps to spare, which
        also covers the SS estimate of about 320 ps for the access. On the routed top of run r32 (flat, slow
        corner) the worst bank read, into ``bank_data[117]_reg``, meets with 446.6 ps to spare, and on that of run
        r33, into ``bank_data[107]_reg``, with 645.9 ps (runs/r33_top_route.rst), and on that of run r34, into
-       ``bank_data[116]_reg``, with 606.0 ps (runs/r34_top_route.rst), and on that of run r35, into
-       ``bank_data[506]_reg``, with 639.4 ps (runs/r35_top_route.rst).
+       ``bank_data[116]_reg``, with 606.0 ps (runs/r34_top_route.rst), on that of run r35, into
+       ``bank_data[506]_reg``, with 639.4 ps (runs/r35_top_route.rst), and on that of run r36, into
+       ``bank_data[127]_reg``, with 631.2 ps (runs/r36_top_route.rst).
    * - 13
      - top clock trees r27, r28, r29 and r31, partition clock tree r15
      - Missed. Inside the partition core_clk takes 177 to 206 ps (budget 250 ps). At the top the stock tree put
@@ -214,11 +217,18 @@ is an estimate.
        partition pins at 250.9 to 254.4 ps and the partitions' registers at 431.4 to 481.2 ps: 139.3 ps across the
        hierarchy (runs/r34_top_route.rst). On that of run r35, with the clock gates copied for 16 registers each,
        the top registers and SRAMs take it at 355.1 to 503.3 ps, the partition pins at 262.8 to 271.6 ps and the
-       partitions' registers at 443.6 to 499.2 ps: 148.2 ps across the hierarchy (runs/r35_top_route.rst).
+       partitions' registers at 443.6 to 499.2 ps: 148.2 ps across the hierarchy (runs/r35_top_route.rst). On that
+       of run r36, with the south strip free of registers, the top registers and SRAMs take it at 354.4 to 419.6 ps,
+       the partition pins at 235.0 to 240.6 ps and the partitions' registers at 414.7 to 467.5 ps: 113.1 ps across
+       the hierarchy (runs/r36_top_route.rst).
    * - 14
-     - ``signoff run signoff/ru_port.toml`` (run r18), ``signoff run signoff/thames_fhm.toml --only power,ir`` (runs r32 to r35)
+     - ``signoff run signoff/ru_port.toml`` (run r18), ``signoff run signoff/thames_fhm.toml --only power,ir`` (runs r32 to r36)
      - The partition drops 0.36% (2.29 mV) against its 1% share. The top (run r32, sign-off's ir check on the
        final database) drops 1.354% (8.53 mV) against 2%, in run r33 1.269% (7.99 mV) and in run r34 1.804%
        (11.37 mV), with the partitions' and SRAMs' power only as their views state it. In run r35, with the
        clock gates copied for 16 registers each, it drops 2.045% (12.9 mV) on VSS at a clock buffer near the core
-       clock mux, over the limit (runs/r35_top_route.rst).
+       clock mux, over the limit (runs/r35_top_route.rst). Up to run r35 the check fed each rail over all of its M9
+       straps, not at the bumps of the fix above; fed at the bump map's points, run r35's layout drops 3.445%
+       (21.7 mV). From run r36 the check is fed at the bumps, and with M8 and M9 strengthened and clock buffers
+       kept between the straps of their rows the top drops 1.718% (10.8 mV) on VSS and 1.39% on VDD
+       (runs/r36_top_route.rst).

@@ -59,3 +59,11 @@ r35,thames_fhm,groute,-135.3,-7159.3,3.5,0,,17447.8,105097,48.3,
 r35,thames_fhm,grepair,2.8,0.0,14.8,,,17512.7,105636,48.5,
 r35,thames_fhm,route,-121.7,-8421.5,-12.5,,2,29692.5,105636,82.3,52 detailed-route passes in 90 min; 2 violations left; extraction read back into each corner; area with fill
 r35,thames_fhm,eco,,,,,,,,,incremental ECO trial on the routed database: repair -121.7 to -38.9 ps on estimates; detailed route stopped at DRT-1231 four times; not used
+r36,thames_fhm,gplace,-39.4,-194.0,-11.5,,,16135.5,95869,44.7,soft placement blockage over the south strip; no cell in the strip margins or channels
+r36,thames_fhm,place,12.2,0.0,-11.7,,,16136.3,95877,44.7,
+r36,thames_fhm,cts,11.4,0.0,11.7,,,17115.0,102127,47.4,clock-tree buffers kept between the first and last M5 strap of their row (63 moved); M8 0.49 um and M9 every 5.4 um
+r36,thames_fhm,shift,,,12.8,,,17181.0,103258,47.6,shift-mode hold at FF -45.3 to +12.8 ps with 1131 buffers
+r36,thames_fhm,groute,-21.5,-875.9,5.8,0,,17181.0,103258,47.6,22.79% of tracks
+r36,thames_fhm,grepair,3.4,0.0,15.0,,,17223.3,103664,47.7,setup margin 20 ps
+r36,thames_fhm,route,-44.1,-242.6,7.8,,0,29692.5,103664,82.3,0 violations after 22 detailed-route passes in 88 min; extraction read back into each corner; area with fill
+r36,thames_fhm,eco,10.4,0.0,7.8,,0,29692.5,103664,82.3,Vt swap on the routed database: 202 cells to SLVT; no wire changed; extraction read back into each corner
