@@ -105,7 +105,27 @@ coverage, mutants, drc and lvs were not run (RTL and bench unchanged since run r
 before, for time and memory). runs/r36_signoff_excerpt.txt holds each check's status and its items that did not
 pass.
 
-GROUP_TABLE
+=================================================== =================================================
+Group                                               Result
+=================================================== =================================================
+structure, crossings, frozen, placement, macros,    8 pass; clocks fails (clock pin slew at TT);
+grid, antenna, corners, parasitics, slack,          rtl, crossings, slack, electrical, constrained,
+electrical, clocks, sdc, constrained, exceptions,   levels and record open; frozen, antenna, rebuilt
+levels, faults, rebuilt, rtl, record                and faults n/a
+routing                                             fails only on its own pending row, which this
+                                                    record removes: no violation and no open net
+power, ir                                           power passes (81.00 mW); ir fails only on its own
+                                                    pending row, which this record removes: 1.718%
+equiv                                               passes
+gatesim                                             passes (24 of 24)
+size, structure                                     structure passes, size open (89,915 cells)
+=================================================== =================================================
+
+The clocks check finds 10 of 23,388 clock pins over 60 ps of slew at TT, the worst 71.0 ps at
+``u_dl_buffer.free_map[15]_reg/CLK``, at the edge of a leaf of 32 registers spread over about 17 x 20 um and driven
+by a BUFx16f at their centre (run r35: 49.4 ps at most). That leaf's buffer was not among those moved along their
+rows; the cause was not traced further. The constrained and crossings checks fail only on their 'tool:' rows, as
+in runs r34 and r35.
 
 ========================================== ================================= =================================
 Item                                       Run r36                           Run r35
@@ -115,6 +135,7 @@ hold, func, FF                             met                               -12
 hold, shift, FF                            -11.4 ps, 15 endpoints            -12.5 ps, 3 endpoints
 slew, SS / TT / FF                         81 / 30 / 35 pins; worst 557.1    128 / 10 / 28 pins; worst 411.5
                                            ps at a scan input                ps
+clock pin slew, TT                         71.0 ps on 10 pins                49.4 ps at most (passes)
 routing                                    passes, no violation, no open     2 violations, no open net
 registers differing from the RTL           3,568 of 23,509                   3,566 of 23,509
 unlisted crossings into the partitions     9,763                             9,809

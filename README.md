@@ -53,7 +53,7 @@ that rest on the typical-only SRAM views are estimates.
 | Top setup and hold before detailed routing | at least 0 | +3.4 ps setup at SS, +15.0 ps hold at FF (r35: +2.8 and +14.8 ps) | r36 (repair on global routes) |
 | Top detailed routing | no violation | 0 violations after 22 passes (r35: 2 after 52) | r36 |
 | Top routed setup and hold | at least 0 | func: setup at SS and hold at FF met (+10.4 and +7.8 ps in the ECO stage's extraction); shift: -11.4 ps hold at FF (15 endpoints), met at SS and TT (missed; r35: -121.7, -12.5 and -12.5 ps) | r36 (sign-off checks on the final database) |
-| Top clock pin slew at TT | at most 60 ps | 49.4 ps at most; the clocks check passes (r34: 82.1 ps on 99 pins) | r35 (sign-off checks) |
+| Top clock pin slew at TT | at most 60 ps | 71.0 ps on 10 of 23,388 pins (missed; r35: 49.4 ps at most, passing) | r36 (sign-off checks) |
 | Top power and static IR drop | (recorded); at most 2% | 81.00 mW (52.52 mW of it in partitions and SRAMs, from their views; clock 14.20 mW); 1.718% (10.8 mV) on VSS and 1.39% on VDD, fed at the bump map's points (r35: 2.045% fed over every M9 strap, 3.445% at the bumps) | r36 (sign-off checks) |
 | Top DRC and LVS | no class beyond a stock block's | no verdict: see the open items | r32 (not run again in r33 to r36) |
 
@@ -89,7 +89,8 @@ Open (each stands in signoff/pending with its figure):
 - The top's clock tree: core_clk reaches its registers at 354.4 to 419.6 ps against 300 to 350 ps, 113.1 ps
   across the hierarchy against 100 ps, partition pins at 235.0 to 240.6 ps against 200 ps; scan_clk 319.0 to
   510.4 ps against 350 ps (run r36).
-- Slew misses on 81 pins at SS (128 in run r35), the worst 557.1 ps at a scan input against 320 ps.
+- Slew misses on 81 pins at SS (128 in run r35), the worst 557.1 ps at a scan input against 320 ps, and 10 clock
+  pins at 71.0 ps of slew at TT against 60 ps (run r36; the clocks check passed in run r35).
 - The `rtl` check fails at both levels because Yosys merges equal registers and widens small arrays (run r19;
   3,568 of 23,509 registers at the top in run r36). A synthesis that keeps them apart passes the check on a trial
   netlist of the partition, but needs both levels laid out again.
