@@ -246,8 +246,8 @@ flow/scripts/bump_sources.py). Macro power is 2.0 mW per 256 x 128 bank and 1.2 
 the twelve.
 
 Up to run r35 the IR check fed each rail over every M9 strap, which spreads the current more evenly than bumps
-can. Run r35's layout dropped 2.045% (12.9 mV) on VSS so, and 3.445% (21.7 mV) fed at the bumps, where M8 took a
-quarter of the grid's resistive loss and M9 a fifth. The M8 and M9 straps above were widened and doubled from run
+can. Run r35's layout dropped 2.045% (12.9 mV) on VSS so, and 3.445% (21.7 mV) fed at the bumps, where by an
+estimate from the check's segment currents M8 took a quarter of the grid's resistive loss and M9 a fifth. The M8 and M9 straps above were widened and doubled from run
 r36 for that reason. Clock buffers also keep away from the ends of rows beside a macro, whose rails are fed from
 one side only, since the worst points of run r35 were clock buffers there (the clock tree script).
 

@@ -11,11 +11,11 @@ Causes found on run r35's layout
 - 136 of the 168 failing setup endpoints of run r35 ran through the strip south of the partition row, which the
   plan keeps for routing but the floorplan left open: its placement put 325 registers, 700 gates and 480 buffers
   there, among them alignment write registers and port settings, whose nets reached the band only around the
-  row. Its hold miss (``fifo_data[140]`` into ``port_vlan_id[17]/SI``) was between two such registers.
+  row. Its hold miss ended at ``port_vlan_id[17]/SI``, a register in the strip.
 - Sign-off's IR check had fed each rail over all of its M9 straps, not at the bumps that the plan names. With the
   plan's bump map as feed points (flow/scripts/bump_sources.py) the same layout drops 3.445% (21.7 mV) on VSS
-  rather than 2.045%. Summed over the grid's segments, M8 (0.288 um) carried a quarter of the resistive loss and
-  M9 (1.6 um every 10.8 um) a fifth. The worst points were clock buffers at the ends of rows beside banks, past
+  rather than 2.045%. An estimate from the check's segment currents put a quarter of the grid's resistive loss
+  in M8 (0.288 um) and a fifth in M9 (1.6 um every 10.8 um). The worst points were clock buffers at the ends of rows beside banks, past
   the last M5 strap that feeds their rails.
 
 Changes
