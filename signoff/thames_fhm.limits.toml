@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 196000
 
 [limits]
 ir_drop_pct = 2.0
@@ -89,3 +89,7 @@ max = 6
 [[goal]]
 figure = "bench_ul_window_ns"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 74230
