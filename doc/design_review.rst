@@ -82,7 +82,8 @@ Plan review
      - A crossbar band register and an FCS stage give 13 edges against 12.
      - serious
      - No band register on the crossbar path; FCS beside the data; the table names every register.
-     - bench figure ``dl_latency_cycles``; placed timing of the crossbar path
+     - bench check of ``DL_LATENCY`` on every uncontended probe against 12 cycles, figure ``dl_latency_cycles``;
+       placed timing of the crossbar path
    * - 11
      - ``ru_tx_clk`` cannot reach the partitions' south pins
      - With the partitions at the die edge the route is about 316 um, 365 to 395 ps against 350.

@@ -227,7 +227,10 @@ writes its own destination MAC, source MAC and VLAN ID into the frame, which kee
 The downlink latency is counted in core_clk cycles from the cycle in which word 0 of a frame is accepted
 (``du_dl_tvalid`` and ``du_dl_tready`` high) to the edge that writes the block holding frame byte 0 into the port's
 transmit FIFO, the accepting edge counting as the first. Without contention, and with word 1 in the cycle after word 0, it is 11 cycles, against a limit of 12. A gap
-between words 0 and 1 adds its length, because the lookup needs word 1.
+between words 0 and 1 adds its length, because the lookup needs word 1. Word 0 of every message lies in bank 0 and is
+read there at the sixth edge. The message meets contention when an earlier message still holds its cell's reader,
+another cell's reader or the port's credits at that read, or when the writer writes another message's word into
+bank 0 in its cycle (see Concurrent requests).
 Each port's last and largest latency are readable in DL_LATENCY.
 
 Uplink

@@ -78,9 +78,9 @@ def port_counter_address(port, name):
 
 # figures printed by the workload run (the bench owns the measurement)
 FIGURES = {
-    "dl_latency_cycles": "largest DL_LATENCY[15:8] of the four ports after the workload: core_clk cycles from "
-                         "the edge accepting word 0 of a frame to the edge writing the block with its byte 0 "
-                         "into tx_fifo (limit 12)",
+    "dl_latency_cycles": "largest DL_LATENCY[7:0] read after an uncontended message with word 1 in the cycle "
+                         "after word 0: core_clk cycles from the edge accepting word 0 of a frame to the edge "
+                         "writing the block with its byte 0 into tx_fifo (limit 12)",
     "dl_words_per_cycle": "du_dl words accepted divided by core_clk cycles, over each burst of back-to-back "
                           "downlink messages (tready is never low out of reset, so this is the DU's own rate)",
     "ul_prb_cycles": "core_clk cycles per combined PRB with the uplink cells loaded: cycles between the first and "

@@ -540,6 +540,7 @@ module thames_tb;
   bit du_accepted [DU_MAX];
   int du_entries [DU_MAX];
   int du_entries_done [DU_MAX];
+  real du_lane_end [DU_MAX];
   bit du_bench [DU_MAX];
   int du_file_frames = 0;
   int dl_file_beats = 0;
@@ -819,6 +820,7 @@ module thames_tb;
       du_bench[f] = 0;
       du_entries[f] = 0;
       du_entries_done[f] = 0;
+      du_lane_end[f] = 0.0;
       du_accepted[f] = 0;
       forever begin
         logic [161:0] beat;
@@ -853,6 +855,7 @@ module thames_tb;
     du_bench[f] = 1;
     du_entries[f] = 0;
     du_entries_done[f] = 0;
+    du_lane_end[f] = 0.0;
     du_accepted[f] = 0;
     for (int b = 0; b < beats; b++) begin
       logic [161:0] beat;
@@ -1186,8 +1189,10 @@ module thames_tb;
       id = exp_list[port][found];
       exp_done[id] = 1;
       exp_start_time[id] = dec_start_time[port];
-      if (exp_frame[id] >= 0)
+      if (exp_frame[id] >= 0) begin
         du_entries_done[exp_frame[id]]++;
+        du_lane_end[exp_frame[id]] = $realtime;
+      end
       if (found == exp_next[port] && exp_frame[id] >= 0 && du_accepted[exp_frame[id]] &&
           du_accept_time[exp_frame[id]] > lane_previous_end[port] + 50.0)
         latency_candidate[port] = id;
@@ -1887,9 +1892,34 @@ module thames_tb;
     end
   endtask
 
-  // latency: an uncontended frame's register value against the lane
+  // latency: every probe's register value against the lane, and an uncontended message's against the limit
+  localparam int LATENCY_LIMIT = 12;
   int latency_checked = 0;
   int latency_max = -1;
+  int latency_contended = 0;
+  int latency_contended_max = -1;
+
+  // word 0 of a message is in bank 0, written at the third edge and read at the sixth. Its path is contended
+  // when an earlier message still holds a reader (its own cell's, or another cell's taking turns on the banks)
+  // or the port's credits, or when the writer takes bank 0 for another message's word as word 0 is read. An
+  // earlier message counts as gone once it has left every lane of its cell 50 ns before word 0 was accepted,
+  // which also leaves time for the last credits to return.
+  function automatic string latency_contention(input int frame);
+    longint first;
+    first = beat_accept_cycle[du_start[frame]];
+    for (int g = 0; g < du_count; g++) begin
+      longint other;
+      if (g == frame || !du_accepted[g])
+        continue;
+      other = beat_accept_cycle[du_start[g]];
+      if (other > first && other <= first + 4)
+        return $sformatf("writer on the banks with frame %0d, accepted %0d cycles after word 0", g, other - first);
+      if (other < first && du_entries[g] > 0 &&
+          (du_entries_done[g] < du_entries[g] || du_lane_end[g] > du_accept_time[frame] - 50.0))
+        return $sformatf("frame %0d still on its lanes", g);
+    end
+    return "";
+  endfunction
 
   task automatic latency_probe(input int port);
     int id;
@@ -1897,6 +1927,8 @@ module thames_tb;
     logic [31:0] data;
     bit slverr;
     int frames_before;
+    int gap;
+    string contention;
     real lane_time;
     real sof_time;
     real crossing;
@@ -1914,13 +1946,6 @@ module thames_tb;
     lane_time = exp_start_time[id];
     sof_time = du_accept_time[frame] + real'(data[7:0]) * core_period;
     crossing = lane_time - sof_time;
-    if (verbose)
-      $display("port %0d: DL_LATENCY %0d cycles, start block %0.3f ns after that", port, data[7:0], crossing);
-    latency_checked++;
-
-    // the lookup needs word 1, so a du_dl_tvalid gap before it adds to the latency and stays out of the figure
-    if (int'(data[7:0]) > latency_max && (du_beats[frame] < 2 || dl_mem[du_start[frame] + 1][161:146] == 0))
-      latency_max = int'(data[7:0]);
     if (crossing <= 2.0 * core_period + TX_CROSSING_MIN * tx_period - 0.001 ||
         crossing > 2.0 * core_period + TX_CROSSING_MAX * tx_period + 0.001)
       error($sformatf("port %0d: DL_LATENCY %0d cycles, but the start block left %0.3f ns after that (allowed %0.2f to %0.2f)",
@@ -1928,6 +1953,25 @@ module thames_tb;
                       2.0 * core_period + TX_CROSSING_MAX * tx_period));
     if (data[15:8] < data[7:0])
       error($sformatf("port %0d: DL_LATENCY largest %0d below last %0d", port, data[15:8], data[7:0]));
+
+    // the lookup needs word 1, so a du_dl_tvalid gap before it adds to the latency and stays out of the figure
+    gap = int'(beat_accept_cycle[du_start[frame] + 1] - beat_accept_cycle[du_start[frame]]) - 1;
+    contention = latency_contention(frame);
+    if (verbose)
+      $display("port %0d: DL_LATENCY %0d cycles for frame %0d, word 1 gap %0d, start block %0.3f ns after that%s",
+               port, data[7:0], frame, gap, crossing, contention == "" ? "" : {", contended: ", contention});
+    if (contention != "") begin
+      latency_contended++;
+      if (int'(data[7:0]) > latency_contended_max)
+        latency_contended_max = int'(data[7:0]);
+      return;
+    end
+    latency_checked++;
+    if (int'(data[7:0]) > LATENCY_LIMIT + gap)
+      error($sformatf("port %0d: DL_LATENCY %0d cycles for uncontended frame %0d, limit %0d with a word 1 gap of %0d",
+                      port, data[7:0], frame, LATENCY_LIMIT + gap, gap));
+    if (gap == 0 && int'(data[7:0]) > latency_max)
+      latency_max = int'(data[7:0]);
   endtask
 
   bit latency_reads_on = 0;
@@ -1983,7 +2027,7 @@ module thames_tb;
         sent++;
       end
     end
-    $display("latency probes: %0d sent, %0d checked against the lanes", sent, latency_checked);
+    $display("latency probe messages: %0d sent", sent);
   endtask
 
   task automatic wait_frame_delivered(input int frame, input real timeout_ns);
@@ -3075,10 +3119,13 @@ module thames_tb;
     endcase
 
     // figures
-    if (latency_checked > 0)
+    if (latency_checked + latency_contended > 0)
+      $display("latency probes: %0d uncontended checked against %0d cycles, largest %0d without a word 1 gap; %0d contended left out, largest %0d",
+               latency_checked, LATENCY_LIMIT, latency_max, latency_contended, latency_contended_max);
+    if (latency_max >= 0)
       $display("FIGURE dl_latency_cycles %0d", latency_max);
     else if (test_name == "workload" || test_name == "dl_basic")
-      error("no uncontended downlink frame was measured for latency");
+      error("no uncontended downlink frame without a word 1 gap was measured for latency");
     if (test_name == "workload")
       figure_words_per_cycle();
     $display("uplink expiry: %0d prbs combined with a silent port checked against the window", ul_expiry_checked);
