@@ -1108,10 +1108,12 @@ module thames_tb;
         end
       end
 
-      // a restarted scrambler garbles one block at the receiver; a port in reset sends idle blocks
+      // a port in reset sends idle blocks. A scrambler restarted inside it garbles the first 58 bits after the
+      // restart at the receiver, which is one block, so two faulty blocks in a row are an error
       faulty_run[p] = block_faulty[p] && !lane_dry[p] ? faulty_run[p] + 1 : 0;
-      if (faulty_run[p] == 3)
-        error($sformatf("lane %0d: blocks other than idle in a row while its port restarts (last 0x%017h)", p, block));
+      if (faulty_run[p] == 2)
+        error($sformatf("lane %0d: two blocks other than idle or frame in a row while its port restarts (last 0x%017h)",
+                        p, block));
     end
   end
 
