@@ -226,7 +226,7 @@ class RuStream:
             frame = frame[:cut_to]
         wire = bytearray(frame + tm.fcs_bytes(frame))
         # a runt whose FCS bytes would pass for the rest of its header has no unambiguous outcome
-        if cut_to is not None and cut_to < tm.HEADER_BYTES and tm.parse_ul(bytes(wire) + bytes(8)).status != "drop":
+        if cut_to is not None and cut_to < tm.RULE_BYTES and tm.parse_ul(bytes(wire) + bytes(8)).status != "drop":
             raise ValueError("port %d: runt of %d bytes reads as a whole header with its FCS" % (self.port, cut_to))
         if corrupt_byte is not None:
             wire[corrupt_byte] ^= 0x10

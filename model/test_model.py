@@ -301,6 +301,8 @@ def test_uplink_parse_and_drop_rules():
     for length in (8, 30, 34):
         runt = whole[:length] + tm.fcs_bytes(whole[:length])
         assert tm.parse_ul(runt).reason == "short"
+    cut = tm.parse_ul(whole[:35] + tm.fcs_bytes(whole[:35]))
+    assert (cut.status, cut.eaxc, cut.num_prb, cut.prbs) == ("cut", 0x0100, 2, [])
 
 
 def test_runts_and_size_errors_of_the_generator():

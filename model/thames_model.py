@@ -10,6 +10,8 @@ ETHERTYPE_ECPRI = 0xAEFE
 ECPRI_REVISION = 1
 MIN_FRAME_BYTES = 60
 HEADER_BYTES = 36
+# the uplink drop rules read bytes 0 to 34, up to udCompHdr
+RULE_BYTES = 35
 PRB_BYTES = 28
 COMP_HEADER_BFP9 = 0x91
 
@@ -621,7 +623,9 @@ class UlFrame:
 def parse_ul(data):
     frame = data[:-4]
     good = fcs_good(data)
-    if len(frame) < HEADER_BYTES:
+    # a frame that holds every field of the rules opens its section even without the reserved byte, and its
+    # early end is then a frame error
+    if len(frame) < RULE_BYTES:
         return UlFrame("drop", "short")
     if int.from_bytes(frame[12:14], "big") != TPID:
         return UlFrame("drop", "tpid")

@@ -1285,7 +1285,8 @@ module thames_tb;
     uplink_source_frames[port]++;
     if (fcs_state(lane) != 0)
       uplink_source_fcs[port]++;
-    if (length < 36 + 4 || {dec_buffer[lane][12], dec_buffer[lane][13]} != 16'h8100 ||
+    // the drop rules read bytes 0 to 34, so a shorter frame lacks a field and a longer one opens its section
+    if (length < 35 + 4 || {dec_buffer[lane][12], dec_buffer[lane][13]} != 16'h8100 ||
         {dec_buffer[lane][16], dec_buffer[lane][17]} != 16'hAEFE || dec_buffer[lane][18][7:4] != 1 ||
         dec_buffer[lane][19] != 0 || dec_buffer[lane][26][7] != 0 || dec_buffer[lane][34] != 8'h91) begin
       uplink_source_format[port]++;
