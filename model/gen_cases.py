@@ -680,6 +680,16 @@ def ul_order(lanes):
     symbol += 1
     gap()
 
+    # frames of 35 bytes end after udCompHdr: every field of the drop rules is there, so each opens its
+    # section and ends it with a frame error, and none is a format drop
+    for lane in (0, 4):
+        both(symbol, a)
+        both(symbol + 1, a, {0: {"cut_to": 35}, 1: {"cut_to": 35}}, lane=lane)
+        symbol += 1
+    both(symbol, b)
+    symbol += 1
+    gap()
+
     # a payload size that disagrees with numPrbu drops the message at port 1
     both(symbol, a)
     both(symbol, b)

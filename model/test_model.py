@@ -677,7 +677,8 @@ def test_generated_case(tmp_path, name, lanes):
         # two messages of 8 prbs that port 1 drops for their payload size come on top of the other parts' 40
         assert counters[tm.COUNTERS["UL_MISSING"]] == 40 + 16
         assert counters[tm.COUNTERS["UL_LATE"]] == 8
-        assert counters[tm.COUNTERS["UL_FCS_DISCARD"]] == 2
+        # one bad FCS on each port, and the two 35-byte frames of each port, which open their sections
+        assert counters[tm.COUNTERS["UL_FCS_DISCARD"]] == 2 + 4
         # runts: one first after reset and 11 lengths in two start lanes; 16 other frames in two lane sets
         assert counters[tm.port_counter_address(0, "RX_FORMAT_DROPS")] == 1 + 22 + 16
         assert counters[tm.port_counter_address(1, "RX_FORMAT_DROPS")] == 1 + 22 + 16 + 1 + 2
