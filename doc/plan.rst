@@ -10,15 +10,26 @@ DU. The core runs at 1.03125 GHz on ASAP7. The ports and registers are specified
 Levels
 ------
 
-============ =========== ========= ================= ==================================================
-Level        Module      Copies    Cells (estimate)  Memories
-============ =========== ========= ================= ==================================================
-top          thames_fhm  1         19,000            4 x fakeram_256x128, 8 x fakeram_256x64
-partition    ru_port     4         22,000 each       none (FIFOs are flip-flops)
-============ =========== ========= ================= ==================================================
+============ =========== ========= ================= ================== ==========================================
+Level        Module      Copies    Cells (planned)   Die area (at most) Memories
+============ =========== ========= ================= ================== ==========================================
+top          thames_fhm  1         98,000            74,230 um2         4 x fakeram_256x128, 8 x fakeram_256x64
+partition    ru_port     4         22,000 each       6,430 um2          none (FIFOs are flip-flops)
+============ =========== ========= ================= ================== ==========================================
 
-``COMBINER_LANES`` in ``thames_pkg`` (4 to 8, default 6) sets the combiner width, and with it the top's size. The
-partition has no sizing parameter.
+``COMBINER_LANES`` in ``thames_pkg`` (4 to 8, default 6) sets the combiner width, and with it the top's size. It is
+set to 4, the setting nearest the first estimate: the first synthesis gave 95,500, 101,600 and 112,500 top cells
+at 4, 6 and 8 lanes. No setting came near the first estimate of 19,000 cells, because the top holds about 23,000
+flip-flops by this plan (the per-port section tables and page lists, the framer's buffers and the register file),
+each mapped to a flop and an inverter. The planned size of the top is therefore about 98,000 cells, and the
+specification's cell limit of the top (196,000) follows it. The partition has no sizing parameter.
+
+The die areas are those of the outlines as built: the partition's 56.70 x 113.40 um (6,429.8 um2, 57.5% utilization
+at the floorplan, against the 58% of the specification) and the top's 289.98 x 255.96 um (74,223.3 um2), whose
+derivation is in the floorplan section. The synthesis keeps every register of the RTL as a flop of its own (no
+merging of equal registers, no widening of small arrays), so that the netlist compares with the RTL register by
+register. It gives 21,353 partition cells (5,553 flops) and 96,264 top cells (23,513 flops) on the RTL of the
+freeze, against 21,192 and 97,728 with the stock synthesis script (Yosys cell counts, partitions as black boxes).
 
 Top units
 ~~~~~~~~~

@@ -17,38 +17,6 @@ sdc = ["flow/constraints/thames_fhm.sdc"]
 name = "shift"
 sdc = ["flow/constraints/thames_fhm.sdc"]
 
-# The partition views carry the checks of both modes, so every clock is defined in both modes, the two sets
-# physically exclusive. The clocks that a mode does not run keep the uncertainties of the mode that runs them.
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["func"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
-
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["shift"]
-period_ns = 0.9697
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name = ["ru_rx_clk*"]
-modes = ["shift"]
-period_ns = 2.5597
-uncertainty_ns = [0.008, 0.075]
-
-[[timing.clock]]
-name = ["ru_tx_clk"]
-modes = ["shift"]
-period_ns = 2.56
-uncertainty_ns = [0.008, 0.075]
-
-[[timing.clock]]
-name = ["apb_clk"]
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
@@ -79,6 +47,13 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "apb_presetn"]
 reason = "asserted asynchronously and released through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.reset_stage1_reg", "u_port_ctrl.in_reset[*]_reg"]
+to = ["u_port*.port_rst"]
+reason = "each port's reset, synchronous to core_clk, enters the port's receive and transmit domains through the partition's own reset synchronizers"
 
 [[crossing]]
 scheme = "static"

@@ -15,28 +15,41 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
-# core_clk
-create_clock -name core_clk -period 969.7 [get_ports core_clk]
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-
-# ru_rx_clk0 to ru_rx_clk3
-foreach lane {0 1 2 3} {
-  create_clock -name ru_rx_clk$lane -period 2559.7 [get_ports ru_rx_clk$lane]
-  set_clock_uncertainty -setup 75 [get_clocks ru_rx_clk$lane]
+# Sign-off defines in each mode only the clocks that run in it. The flow's stages, which time func, define
+# scan_clk as well, so that the trunk built for it by hand stays a clock net that repair leaves alone. The
+# partition pins that scan_clk reaches time nothing in func (see the partition clock pins below).
+set mode_clocks [expr {$mode eq "shift" ? {scan_clk} : $functional_clocks}]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  lappend mode_clocks scan_clk
 }
 
-# ru_tx_clk
-create_clock -name ru_tx_clk -period 2560 [get_ports ru_tx_clk]
-set_clock_uncertainty -setup 75 [get_clocks ru_tx_clk]
+if {"core_clk" in $mode_clocks} {
 
-# apb_clk
-create_clock -name apb_clk -period 10000 [get_ports apb_clk]
-set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+  # core_clk
+  create_clock -name core_clk -period 969.7 [get_ports core_clk]
+  set_clock_uncertainty -setup 30 [get_clocks core_clk]
+
+  # ru_rx_clk0 to ru_rx_clk3
+  foreach lane {0 1 2 3} {
+    create_clock -name ru_rx_clk$lane -period 2559.7 [get_ports ru_rx_clk$lane]
+    set_clock_uncertainty -setup 75 [get_clocks ru_rx_clk$lane]
+  }
+
+  # ru_tx_clk
+  create_clock -name ru_tx_clk -period 2560 [get_ports ru_tx_clk]
+  set_clock_uncertainty -setup 75 [get_clocks ru_tx_clk]
+
+  # apb_clk
+  create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+  set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+}
 
 # scan_clk, defined after the functional clocks, so that the clock tree builder takes each tree from its
 # functional root and not through the clock muxes from scan_clk
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+if {"scan_clk" in $mode_clocks} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+}
 
 # test controls
 if {$mode eq "shift"} {
@@ -54,11 +67,18 @@ if {$mode eq "shift"} {
 
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The partitions' views carry the checks of both modes on their pins, while the partitions' own clock muxes
-# choose between scan_clk and the functional clocks inside. Both sets are therefore defined in each mode, and
-# they never toggle together. The top's own clock muxes already pass one set by the case analysis above.
-set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
-  -group [get_clocks $functional_clocks]
+# partition clock pins by mode
+# Each partition's view carries checks against scan_clk and against its functional clock pins, and shows none of
+# the partition's own clock muxes, which pass one set by scan_mode. The arcs from the pins that the muxes block
+# in this mode are disabled, so that every partition pin is timed against the clock that really reaches it.
+set partitions [get_cells -quiet {u_port0 u_port1 u_port2 u_port3}]
+if {$mode eq "shift"} {
+  foreach pin {core_clk ru_rx_clk ru_tx_clk} {
+    set_disable_timing -from $pin $partitions
+  }
+} else {
+  set_disable_timing -from scan_clk $partitions
+}
 
 if {$tree_built} {
   set_propagated_clock [all_clocks]

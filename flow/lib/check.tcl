@@ -83,3 +83,15 @@ proc check_supplies {{legal 1}} {
     }
   }
 }
+
+# The constraints hold scan_mode, scan_en and the scan inputs constant in functional mode, so timing gives their
+# nets and the scan inputs that they reach no slew, and repair never buffers them, while sign-off reads them as
+# any other net (557.1 ps at SS at the first scan input of a top chain, driven from its port buffer across the
+# die, in run r36). Repair sees them with the case analysis lifted; the caller reads the constraints again.
+proc repair_test_nets {parasitics} {
+  set held [get_ports -quiet {scan_mode scan_en scan_in*}]
+  unset_case_analysis $held
+  estimate_parasitics $parasitics
+  repair_design
+  puts "check: test nets repaired with the case analysis lifted on [llength $held] ports"
+}

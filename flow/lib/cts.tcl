@@ -21,7 +21,8 @@ if {[info exists restitch_chains] && $restitch_chains} {
   scan_restitch $scan_chains $sync_first_stage
 }
 
-# port budgets follow the built tree, so the constraints are read again
+# restitched scan inputs and test nets, then the port budgets, which follow the built tree
+repair_test_nets -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 detailed_placement

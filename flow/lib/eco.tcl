@@ -70,6 +70,43 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
     replace_cell [get_cells $instance] [lindex [get_lib_cells */$master] 0]
   }
 
+  # tree cells with too much slew at their routed loads, one size up
+  if {[info exists eco_clock_slew_max]} {
+    set ladders {
+      {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+      {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    }
+    set enlarged 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match clkbuf_* [$inst getName]] && ![string match ICG* $master]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      set slew 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+      }
+      if {$slew <= $eco_clock_slew_max || ![regexp {^(.+)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+        continue
+      }
+      foreach ladder $ladders {
+        set step [lsearch $ladder $size]
+        if {$step >= 0 && $step + 1 < [llength $ladder]} {
+          set larger [lindex [get_lib_cells -quiet */[lindex $ladder $step+1]_ASAP7_75t_$vt] 0]
+          if {$larger ne {}} {
+            replace_cell [get_cells [$inst getName]] $larger
+            incr enlarged
+          }
+        }
+      }
+    }
+    puts "eco: $enlarged tree cells over $eco_clock_slew_max ps of slew at their loads enlarged one size"
+  }
+
   # setup on global-route parasitics, where extraction finds a miss
   if {[sta::worst_slack -max] < $eco_setup_margin} {
     global_route -congestion_iterations 50

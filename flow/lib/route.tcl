@@ -56,6 +56,9 @@ if {!$resume} {
     global_route -start_incremental
   }
   set repair_error [catch {
+    repair_test_nets -global_routing
+    read_constraints $::env(SDC_FILE)
+    estimate_parasitics -global_routing
     if {[info exists repair_slew_margin]} {
       repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
     } else {

@@ -76,7 +76,8 @@ report_stage shift_before
 puts "shift: [llength $held] nets into functionally tight endpoints held"
 
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set margin [expr {[info exists shift_hold_margin] ? $shift_hold_margin : $hold_margin}]
+repair_timing -hold -hold_margin $margin -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 foreach net $held {
   $net setDoNotTouch 0

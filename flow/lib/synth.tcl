@@ -53,8 +53,34 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $top
 
-# generic synthesis
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# generic synthesis, the stock synth script written out so that every register of the RTL stays one flop
+# of its own: opt -keepdc keeps equal registers apart, and memory -nowiden keeps small register arrays at their
+# width. Merged and widened registers broke the rtl check's comparison with the RTL. fsm recoding is left out
+# for the same reason.
+hierarchy -check -top $top
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 opt_clean -purge
 
 # clock gates on shared enables, test enable tied low until scan connects it
@@ -63,7 +89,7 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 # flops keep the name of the register they drive
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 dfflibmap -liberty $flop_liberty {*}$dont_use_args
-opt
+opt -keepdc
 
 # mapping
 setundef -zero

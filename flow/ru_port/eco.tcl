@@ -3,14 +3,8 @@ set eco_setup_margin 0
 set eco_hold_margin 10
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
-# Instances resized by hand, as {instance master} pairs. These leaf buffers, made smaller by the tree's balancing
-# on placement parasitics, gave 39 clock pins 60 to 68 ps of slew at TT on the routed partition (limit 60 ps).
-set eco_resize {
-  clkbuf_core_clk__35543__leaf_3 BUFx16f_ASAP7_75t_SL
-  clkbuf_core_clk__35516__leaf_0 BUFx16f_ASAP7_75t_SL
-  clkbuf_core_clk__35557__leaf_0 BUFx12f_ASAP7_75t_SL
-  clkbuf_core_clk__35562__leaf_0 BUFx12f_ASAP7_75t_SL
-}
+# instances resized by hand, as {instance master} pairs; the clock tree's leaves are sized for routing
+set eco_resize {}
 
 # Cells put in front of pins and ports, as {pattern count cell}. Shift mode times two kinds of path that
 # functional mode does not: a scan input against the scan_clk mean, and a synchronizer's first stage, whose data
@@ -24,3 +18,11 @@ set eco_fixed_cells {
   port_rst           1 BUFx4f_ASAP7_75t_R
   scan_clk           1 BUFx4f_ASAP7_75t_R
 }
+
+# The stage reads the extraction back into each timing corner, so that its repairs see sign-off's figures. Run
+# r17 decided without, and its setup figures read 95 ps better than the final stage's on the crossbar inputs.
+set eco_annotate_corners 1
+
+# Tree cells whose routed loads see more slew than this at SS, in ps, are enlarged one size. The kit's clock
+# buffers are 1.37 times slower to slew at SS than at TT, so 75 ps at SS is 55 ps at TT against the limit of 60.
+set eco_clock_slew_max 75

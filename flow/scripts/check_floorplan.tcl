@@ -145,7 +145,7 @@ foreach bterm [$block getBTerms] {
   if {$level eq "ru_port"} {
     set wanted [expr {[regexp {^ru_(rx|tx)_(block|clk)} $name] ? "south" : "north"}]
   } else {
-    if {[regexp {^(du_|core_clk$)} $name]} {
+    if {[regexp {^(du_|core_clk$|scan_clk$)} $name]} {
       set wanted north
     } elseif {[regexp {^(apb_|scan_|core_rst_n$)} $name]} {
       set wanted west

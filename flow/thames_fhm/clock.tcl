@@ -9,6 +9,10 @@ set restitch_chains 1
 set hold_margin 15
 set setup_margin 10
 
+# Shift-mode hold at FF fell 24 ps from the shift stage to the final layout in run r36 (+12.8 to -11.4 ps), and
+# no ECO adds cells to the routed top, so the shift stage repairs with that loss and some room on top.
+set shift_hold_margin 35
+
 # The top builds its own trees, as the partition does. The tree builder put the clock gates, SRAMs and
 # partitions on one tree and the registers on another, and balanced the two with delay buffers, which left
 # the registers 485 to 800 ps after the pin. Here every register and SRAM sits the same number of stages
@@ -24,26 +28,31 @@ set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_mux_cell AO22x2_ASAP7_75t_SL
-set clock_leaf_size 32
+# A leaf of 32 registers over about 17 x 20 um under the DU pins gave 10 clock pins 71.0 ps of slew at TT on the
+# final layout of run r36 (limit 60 ps), where the routed leaf nets run longer than their estimates; leaves of
+# 24 keep room for them.
+set clock_leaf_size 24
 set clock_leaf_span 45
 set clock_branch_size 12
 set clock_branch_span 80
 
-# Above the last stage of clock_branch_size loads, each buffer drives the loads of one quarter of its area,
-# which keeps the wires of the top stages short.
-set clock_top_fanout 4
+# Above the last stage of clock_branch_size loads, each buffer drives the loads of one sixth of its area. In
+# quarters the tree of run r36 took seven stages below the mux (24 buffers at the third stage, then 6 and 2), and
+# its registers were clocked at 355.6 to 419.3 ps at SS on the shift stage's database, against 350 ps.
+set clock_top_fanout 6
 
 # Trunks of the port nets, as nested buffers: each node is a place in um and the pins or nodes that it drives.
-# core_clk enters at the north-east corner. Its trunk feeds the mux, which is moved into the channel between
-# the middle downlink banks near the centre of the top's registers, and a hub above the partition row for
-# the four partitions' north-edge pins. ru_tx_clk enters in the middle of the south strip and splits west
-# and east to the partitions' south-edge pins. scan_clk enters on the west edge.
+# core_clk and scan_clk enter side by side on the north edge straight above the core clock mux, which stands in the
+# logic channel of the east downlink pair near the centre of the top's registers. Each has a hub in the band above
+# the partition row for the four partitions' north-edge pins, and scan_clk a branch west to the APB clock mux.
+# ru_tx_clk enters in the middle of the south strip and splits west and east to the partitions' south-edge pins.
 set clock_mux_places {
   u_core_clock_mux.u_mux {169.7 188.8}
+  u_apb_clock_mux.u_mux {3.0 120.4}
 }
 set clock_trunks {
   core_clk {
-    {245.0 248.8} {
+    {168.7 250.0} {
       {{169.7 190.8} {
         u_core_clock_mux.u_mux/A1
         {{147.4 121.5} {
@@ -60,28 +69,32 @@ set clock_trunks {
     }
   }
   scan_clk {
-    {80.0 121.5} {
-      {{30.0 120.5} {u_port0/scan_clk {{3.0 121.0} {u_apb_clock_mux.u_mux/B1}}}}
-      {{141.0 125.0} {u_port1/scan_clk u_core_clock_mux.u_mux/B1}}
-      {{216.1 120.5} {u_port2/scan_clk u_port3/scan_clk}}
+    {170.7 250.0} {
+      u_core_clock_mux.u_mux/B1
+      {{147.4 125.5} {
+        {{78.7 123.5} {u_port0/scan_clk u_port1/scan_clk}}
+        {{216.1 123.5} {u_port2/scan_clk u_port3/scan_clk}}
+      }}
+      {{90.0 250.0} {
+        {{5.0 200.0} {
+          {{3.0 121.0} {u_apb_clock_mux.u_mux/B1}}
+        }}
+      }}
     }
   }
 }
 
-# The partitions' registers sit a view's internal latency (155 to 211 ps at SS) below their pins, which the
-# trunk reached at 198 ps in run r29, while the tree clocked the top's own registers at 394 to 494 ps (median
-# 426 ps). The partitions' registers, at 353 to 409 ps, were early against the top's, and their outputs into
-# the alignment FIFO took chains of hold cells that cost 244 ps of setup at SS. A chain of buffers after the
-# trunk's hub holds the partition pins back, so that the partitions' registers centre on the top's median:
-# 22 ps for each BUFx24 in a trial on the r29 tree. A longer chain would move the hold cells onto the
-# downlink paths into the partitions instead. The spread across the hierarchy is then that of the top's own
-# registers.
+# The partitions' registers sit a view's internal latency (155 to 211 ps at SS) below their pins. The trunk's
+# hub reached them at 198 ps in run r29, while the tree clocked the top's own registers at 394 to 494 ps, and
+# the partitions' outputs into the alignment FIFO took chains of hold cells that cost 244 ps of setup at SS. A
+# chain of buffers after the hub holds the partition pins back, 22 ps for each BUFx24 in a trial on the r29 tree.
+# Two of them put the partitions' registers at 414.7 to 467.5 ps against the top's 354.4 to 419.6 ps on the final
+# layout of run r36, 113.1 ps across the hierarchy, the partitions the later, so one is kept.
 set clock_trunk_delays {
-  core_clk {147.4 121.5} {BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  core_clk {147.4 121.5} {BUFx24_ASAP7_75t_SL}
   scan_clk {3.0 121.0} {
     BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL
   }
 }
 
@@ -637,7 +650,8 @@ set clock_ladders {
   {ICGx4 ICGx3 ICGx2 ICGx1}
 }
 set clock_balance_tolerance 6
-set clock_slew_limit 50
+# read at SS on placement estimates, with room for the routed wires at TT (see the partition's clock file)
+set clock_slew_limit 35
 
 # each round times the whole tree again, over a minute at the top, so the rounds are few
 set clock_balance_rounds 4

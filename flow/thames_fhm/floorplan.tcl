@@ -103,13 +103,18 @@ foreach port {0 1 2 3} orient {MY R0 MY R0} {
   place_fixed "u_ul_align.g_port?$port?.*u_bank_odd.u_macro" [on_grid $align_x($port)] [expr {$bank_y + $bank_pitch}] $orient
 }
 
-# pins: DU stream and core_clk north, APB, resets and test west, lanes south under their partition
+# pins: DU stream, core_clk and scan_clk north, APB, resets and test west, lanes south under their partition
 #
 # The pins are placed before any cell, and the pin placer then puts each pin as near the middle of its region
 # as the track slots allow. In run r33 the 296 DU pins and their port buffers packed into about 18 um of the north
 # edge, which held 4,201 of the 4,648 violations that detailed routing left. Each DU pin therefore gets a slot of
 # its own, evenly spread over the north edge, the two directions interleaved bit by bit with each byte's keep bits
-# after its data and the controls in the middle. core_clk stays at the north-east corner, where its trunk starts.
+# after its data and the controls in the middle.
+#
+# core_clk and scan_clk enter side by side straight above the core clock mux, which stands in the logic channel of
+# the east downlink pair (the clock file), and the DU slots leave a gap of 10 um for them there. From the north-east
+# corner the core_clk trunk ran about 130 um to the mux, and scan_clk, from the west edge, reached the top's
+# registers through the mux at up to 510.4 ps in run r36.
 set du_pins {}
 for {set byte 0} {$byte < 16} {incr byte} {
   for {set bit [expr {8 * $byte}]} {$bit < 8 * $byte + 8} {incr bit} {
@@ -123,18 +128,26 @@ for {set byte 0} {$byte < 16} {incr byte} {
 if {[llength [port_names $du_pins]] != [llength [port_names du_*]]} {
   error "floorplan: [llength [port_names $du_pins]] of [llength [port_names du_*]] DU ports have a slot"
 }
+set clock_pin_x [expr {$downlink_x(2) + $bank_width + $pair_channel / 2}]
+set clock_gap 10.0
 set du_west 40.0
-set du_east 236.0
-set du_slot [expr {($du_east - $du_west) / [llength $du_pins]}]
+set du_east [expr {236.0 + $clock_gap}]
+set du_slot [expr {($du_east - $du_west - $clock_gap) / [llength $du_pins]}]
 set slot 0
 foreach name $du_pins {
   set left [expr {$du_west + $slot * $du_slot}]
+  if {$left + $du_slot > $clock_pin_x - $clock_gap / 2} {
+    set left [expr {$left + $clock_gap}]
+  }
   set_io_pin_constraint -region [format "top:%.3f-%.3f" $left [expr {$left + $du_slot}]] -pin_names [port_names $name]
   incr slot
 }
-set_io_pin_constraint -region top:240-250 -pin_names [port_names core_clk]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$clock_pin_x - 1.5}] [expr {$clock_pin_x - 0.5}]] \
+  -pin_names [port_names core_clk]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$clock_pin_x + 0.5}] [expr {$clock_pin_x + 1.5}]] \
+  -pin_names [port_names scan_clk]
 set_io_pin_constraint -region left:120-240 -pin_names [port_names {apb_* core_rst_n}]
-set_io_pin_constraint -region left:20-120 -pin_names [port_names {scan_* }]
+set_io_pin_constraint -region left:20-120 -pin_names [port_names {scan_mode scan_en scan_in* scan_out*}]
 for {set port 0} {$port < 4} {incr port} {
   set left [expr {$x($port) + 2}]
   set right [expr {$x($port) + $partition_width - 2}]
