@@ -148,6 +148,55 @@ the reference model.
      - ``apb_presetn`` also resets the core side of the handshake through its own reset synchronizer.
      - bench APB reset run
 
+Review of the change after the first full pass
+-----------------------------------------------
+
+The plan's revision after the first full pass (the top's size, the clock muxes and the clock pins) was reviewed
+the same way. The revision first moved every scan clock mux into the top; the findings below showed that this
+cannot meet the scan_clk insertion limit, so the partitions keep their muxes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 32 7 24 12
+
+   * - #
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - scan_clk through muxes in the south strip misses 350 ps
+     - From the middle of the north edge down the middle channel and along the strip to ``u_port0``'s ru_rx_clk
+       mux is about 311 um: about 195 ps of M7 buffers, 55 ps for the mux and 110 ps for the partition's
+       port-clock tree, 360 ps, or 378 ps with the 5% derate.
+     - serious
+     - The partitions keep their muxes; scan_clk has its own trunk into each partition's scan_clk pin. In each
+       mode the top disables the partition view's arcs from the clock pins that the muxes do not pass.
+     - scan_clk insertion at every register of both levels (flow/scripts/clock_trees.py); the top's
+       ``constrained`` and ``crossings`` checks; flat timing in both modes
+   * - R2
+     - scan_clk through the core_clk tree into the partitions misses 350 ps
+     - The 600 ps allowance is for core_clk alone. Pin to mux to ``u_port0``'s core_clk pin is at least 201 um,
+       about 185 ps, and 200 ps inside gives 385 ps, or 404 ps derated.
+     - serious
+     - As R1. core_clk keeps its budget (top registers at most 350 ps, partition registers within 100 ps of
+       them), scan_clk at most about 150 ps to each partition pin, and every insertion target includes the late
+       derate.
+     - the same clock-tree script, with the derate
+   * - R3
+     - The top's outline in the plan predates the size correction
+     - 98,000 cells need about 13,550 um2 of cell area, 89% of the room above the row of a 260 x 215 um die.
+     - minor
+     - The plan gives the built die, 289.98 x 255.96 um, placed at 45 to 51%; the die area is a goal.
+     - flow/scripts/check_floorplan.tcl and floorplan_targets.tcl; ``goals`` (die_area_um2)
+   * - R4
+     - The south strip would need cells for muxes
+     - The strip is kept for routing while the revision put five clock muxes in it.
+     - minor
+     - Falls away with R1; the strip holds only the ru_tx_clk trunk's and the lane ports' buffers.
+     - flow/scripts/check_floorplan.tcl
+
 Status
 ------
 

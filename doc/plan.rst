@@ -136,8 +136,13 @@ scan_clk       10 ns        every level in shift mode        tester
 All clocks are asynchronous to each other. There are two modes. In ``func`` the functional clocks run and
 ``scan_mode`` is 0. In ``shift`` ``scan_mode`` and ``scan_en`` are 1 and every register is clocked by scan_clk
 through a clock mux at the root of its domain. Each level muxes its own domains, so a partition receives raw
-core_clk, ru_rx_clk, ru_tx_clk and scan_clk. Scan chains stay inside one clock domain and never end on a
-synchronizer's first stage. Functional registers have synchronous resets. The only flops with an asynchronous clear
+core_clk, ru_rx_clk, ru_tx_clk and scan_clk, and scan_clk reaches the partitions' registers over its own trunk
+and the partitions' own muxes, not through the core_clk tree. A partition's Liberty view therefore carries checks
+against scan_clk and against its functional clock pins, and shows no mux. The top's constraints select in each
+mode the partition clock pins that the partitions' muxes pass, by disabling the view's arcs from the other pins
+(scan_clk in ``func``, core_clk, ru_rx_clk and ru_tx_clk in ``shift``), and sign-off defines in each mode only
+the clocks that run in it. Flat timing of both levels, which sees the muxes, checks this in both modes. Scan
+chains stay inside one clock domain and never end on a synchronizer's first stage. Functional registers have synchronous resets. The only flops with an asynchronous clear
 are the reset synchronizers, which stay off the chains and are held inactive in shift mode.
 
 Clock-tree budgets
@@ -146,17 +151,23 @@ Clock-tree budgets
 ============== =================================================== ==============================
 Clock          Insertion at registers                              Skew
 ============== =================================================== ==============================
-core_clk       300 to 350 ps at top registers and SRAMs; at most   100 ps across the hierarchy
-               200 ps from the top's pin to each partition pin
-               and at most 250 ps inside the partition
+core_clk       at most 350 ps at top registers and SRAMs; the      100 ps across the hierarchy
+               partition pins timed so that the partitions'
+               registers stay within 100 ps of the top's (at most
+               450 ps, inside the 600 ps allowance), at most
+               250 ps from a partition pin to its registers
 ru_rx_clkN     at most 350 ps, inside partition N                  80 ps
 ru_tx_clk      at most 350 ps, through the south-strip trunk       80 ps across all four partitions
 apb_clk        at most 350 ps                                      not constrained
-scan_clk       at most 350 ps                                      not constrained
+scan_clk       at most 350 ps at every register and SRAM of both   the partitions' registers
+               levels, in ``shift``; at most about 150 ps to each  balanced with the top's
+               partition pin, since the partition's own scan path  registers that they exchange
+               takes about 190 ps                                  data with
 ============== =================================================== ==============================
 
-Partition registers on core_clk therefore lie between 300 and 450 ps, within 100 ps of the top's. The partition's
-pin-to-register budget of 250 ps is written into its clock file, because its Liberty fixes that latency for the top.
+Every insertion target applies at SS with the 5% late derate. The partition's pin-to-register budget of 250 ps is
+written into its clock file, because its Liberty fixes that latency for the top. Balancing scan_clk across the
+boundary holds the shift paths between the levels without chains of delay cells.
 
 Crossings
 ~~~~~~~~~
@@ -221,13 +232,19 @@ macro band              each port's two 256 x 64 banks stacked above that port w
 north                   du_ingress, dl_classifier, ul_framer near the DU pins; apb_regs in the north-west
 ======================= ==================================================================================
 
-DU pins and core_clk are on the north edge; APB, resets and test on the west; each port's lane pins and
-``ru_rx_clkN`` on the south edge below that port; ``ru_tx_clk`` on the south edge in the middle channel. Each of the
-296 DU pins has a slot of its own between 40 and 236 um on the north edge (0.66 um apart), the downlink and
-uplink bits interleaved and each byte's keep bits after its data, with the handshake in the middle; core_clk
-stands at the north-east corner, where its trunk starts. Pins are placed before any cell, so without the slots the
-pin placer packed the DU pins into the middle of the edge, where they and their port buffers left most of the
-router's violations of run r33. Macros face
+DU pins, core_clk and scan_clk are on the north edge; APB, resets and the other test pins on the west; each
+port's lane pins and ``ru_rx_clkN`` on the south edge below that port; ``ru_tx_clk`` on the south edge in the
+middle channel. core_clk and scan_clk enter side by side near the middle of the north edge (at 169.1 and 171.1 um),
+straight above the core clock mux,
+which stands in the logic channel of the east downlink pair (169.7 um), and from there each has a trunk to the mux
+and a hub to the four partitions' north-edge clock pins; scan_clk also has a branch west to the APB clock mux. Up
+to run r36 core_clk entered at the north-east corner, whose trunk alone ran about 130 um to the mux, and scan_clk
+on the west edge, from where it reached the partitions' pins at 79 ps and the top's registers at up to 510 ps.
+Each of the 296 DU pins has a slot of its own between 40 and 246 um on the north edge (0.66 um apart), leaving
+10 um free for the two clock pins, the downlink and uplink bits interleaved and each byte's keep bits after their
+data, with the handshake in the middle. Pins are placed before any cell, so without the slots the pin placer
+packed the DU pins into the middle of the edge, where they and their port buffers left most of the router's
+violations of run r33. Macros face
 their pin edges to a logic channel in mirrored pairs. With the crossbar and combiner in the centre, half as many
 wires cross any vertical line as with them at one end. The top routes to M7 and keeps a third of the M7 tracks free
 for the chip's SerDes reference and PLL routes.

@@ -51,6 +51,14 @@ if {"scan_clk" in $mode_clocks} {
   set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 }
 
+# The clocks that a mode does not run are held still: scan_clk in func, where the tester stops it, and the
+# functional clocks in shift, which the clock muxes do not pass.
+foreach port [concat $functional_clocks scan_clk] {
+  if {$port ni $mode_clocks} {
+    set_case_analysis 0 [get_ports $port]
+  }
+}
+
 # test controls
 if {$mode eq "shift"} {
   # every clock mux passes scan_clk in shift mode, and every scan flop takes its scan input
@@ -71,13 +79,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Each partition's view carries checks against scan_clk and against its functional clock pins, and shows none of
 # the partition's own clock muxes, which pass one set by scan_mode. The arcs from the pins that the muxes block
 # in this mode are disabled, so that every partition pin is timed against the clock that really reaches it.
-set partitions [get_cells -quiet {u_port0 u_port1 u_port2 u_port3}]
-if {$mode eq "shift"} {
-  foreach pin {core_clk ru_rx_clk ru_tx_clk} {
-    set_disable_timing -from $pin $partitions
+# Flat timing reads the partitions' netlists, muxes and all, and has nothing to disable.
+if {[get_lib_cells -quiet */ru_port] ne {}} {
+  set partitions [get_cells {u_port0 u_port1 u_port2 u_port3}]
+  if {$mode eq "shift"} {
+    foreach pin {core_clk ru_rx_clk ru_tx_clk} {
+      set_disable_timing -from $pin $partitions
+    }
+  } else {
+    set_disable_timing -from scan_clk $partitions
   }
-} else {
-  set_disable_timing -from scan_clk $partitions
 }
 
 if {$tree_built} {

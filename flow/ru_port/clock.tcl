@@ -22,9 +22,10 @@ set clock_leaf_buffer BUFx16f_ASAP7_75t_SL
 set clock_branch_buffer BUFx24_ASAP7_75t_SL
 set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_mux_cell AO22x2_ASAP7_75t_SL
-# Leaves of 32 registers over 45 um gave 7 clock pins 63.8 ps of slew at TT on the routed partition of run r34
-# (limit 60 ps), after the ECO had enlarged four leaf buffers by hand; leaves of 24 keep room for the routed wires.
-set clock_leaf_size 24
+# Leaves of 24 registers put the partition's registers 32 ps later on average than leaves of 32 in a trial of run
+# r37, and the port_rst crossing then missed its 800 ps bound by 4.9 ps. The routed slew of the leaves is mended
+# in the ECO stage instead.
+set clock_leaf_size 32
 set clock_leaf_span 45
 set clock_branch_size 12
 
@@ -210,8 +211,8 @@ set clock_ladders {
 set clock_balance_tolerance 6
 # The limit is read at SS on placement estimates. At 50 ps, buffers made smaller here reached 60 to 68 ps at TT
 # once routed (run r17), and at 35 ps the early subtrees could not be held back (core_clk at 141.5 to 224.9 ps
-# against 162.7 to 224.1 ps in run r34), which cost the crossbar inputs 58 ps of setup. The ECO stage enlarges
-# the tree cells whose routed slew is over its own limit instead.
+# against 162.7 to 224.1 ps in run r34, in a trial of run r37), which cost the crossbar inputs 58 ps of setup.
+# The ECO stage enlarges the tree cells whose routed slew is over its own limit instead.
 set clock_slew_limit 50
 
 proc tree_output {inst} {

@@ -46,20 +46,24 @@ def row(clock, where, groups, insertion=None, floor=None, skew=None):
 
 
 partition_registers = [f"{name}_registers" for name in PARTITIONS]
-row("core_clk", "top registers and SRAMs", ["top_registers", "top_srams"], insertion=350, floor=300)
-row("core_clk", "partition pins", [f"{name}_pin" for name in PARTITIONS], insertion=200)
+# budgets of the plan's clock-tree table, at SS with the late derate
+row("core_clk", "top registers and SRAMs", ["top_registers", "top_srams"], insertion=350)
+row("core_clk", "partition pins", [f"{name}_pin" for name in PARTITIONS])
 for name in PARTITIONS:
     count, _, high = span("core_clk", [f"{name}_registers"])
     _, pin, _ = span("core_clk", [f"{name}_pin"])
     rows.append(("core_clk", f"inside {name}", count, f"{pin:.1f}..{high:.1f}", f"{high - pin:.1f}", "<=250 from pin",
                  high - pin <= 250))
-row("core_clk", "partition registers", partition_registers, insertion=600)
+row("core_clk", "partition registers", partition_registers, insertion=450)
 row("core_clk", "across the hierarchy", ["top_registers", "top_srams"] + partition_registers, skew=100)
 for lane, name in enumerate(PARTITIONS):
     row(f"ru_rx_clk{lane}", f"{name} registers", [f"{name}_registers"], insertion=350, skew=80)
 row("ru_tx_clk", "all partitions", partition_registers, insertion=350, skew=80)
 row("apb_clk", "top registers", ["top_registers"], insertion=350)
 row("scan_clk", "every register and SRAM", ["top_registers", "top_srams"] + partition_registers, insertion=350)
+row("scan_clk", "partition pins", [f"{name}_pin" for name in PARTITIONS], insertion=150)
+row("scan_clk", "top registers and SRAMs", ["top_registers", "top_srams"])
+row("scan_clk", "partition registers", partition_registers)
 
 print(f"{'clock':<11} {'sinks':<24} {'count':>7} {'insertion ps':>16} {'spread':>8}  {'limits':<22} result")
 for clock, where, count, insertion, spread, limits, ok in rows:

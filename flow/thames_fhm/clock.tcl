@@ -91,10 +91,8 @@ set clock_trunks {
 # Two of them put the partitions' registers at 414.7 to 467.5 ps against the top's 354.4 to 419.6 ps on the final
 # layout of run r36, 113.1 ps across the hierarchy, the partitions the later, so one is kept.
 set clock_trunk_delays {
-  core_clk {147.4 121.5} {BUFx24_ASAP7_75t_SL}
   scan_clk {3.0 121.0} {
-    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    BUFx4f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
   }
 }
 
