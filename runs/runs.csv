@@ -67,3 +67,9 @@ r36,thames_fhm,groute,-21.5,-875.9,5.8,0,,17181.0,103258,47.6,22.79% of tracks
 r36,thames_fhm,grepair,3.4,0.0,15.0,,,17223.3,103664,47.7,setup margin 20 ps
 r36,thames_fhm,route,-44.1,-242.6,7.8,,0,29692.5,103664,82.3,0 violations after 22 detailed-route passes in 88 min; extraction read back into each corner; area with fill
 r36,thames_fhm,eco,10.4,0.0,7.8,,0,29692.5,103664,82.3,Vt swap on the routed database: 202 cells to SLVT; no wire changed; extraction read back into each corner
+r37,ru_port,synth,,,,,,3170.0,21353,,synthesis keeps every RTL register (opt -keepdc, memory -nowiden, no FSM recoding)
+r37,ru_port,place,155.8,0.0,-59.8,,,3556.5,20445,57.5,
+r37,ru_port,cts,26.4,0.0,7.4,,,3702.6,21985,59.8,leaves of 32 and balancing at 50 ps kept after two trials with leaves of 24
+r37,ru_port,route,50.8,0.0,2.7,,,6187.2,22005,100.0,extraction read back into each corner; area with fill
+r37,ru_port,eco,23.1,0.0,9.2,,0,6187.2,22143,100.0,7 tree cells enlarged by routed slew; 110 hold delay cells; every net routed again
+r37,ru_port,final,15.1,0.0,9.2,,0,6187.2,22143,100.0,sign-off: 22 checks pass; electrical (2 pins) and clock pin slew at TT (21 pins) open; drc and lvs not run

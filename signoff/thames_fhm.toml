@@ -48,8 +48,10 @@ modes = ["func"]
 from = ["core_rst_n", "apb_presetn"]
 reason = "asserted asynchronously and released through reset synchronizers"
 
+# The reset scheme wants flip-flops at the far end, and these end at a partition's pin, so the entry is taken on its
+# reason here; the partition's own crossings check verifies the synchronizers behind the pin.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 modes = ["func"]
 from = ["u_core_reset_sync.reset_stage1_reg", "u_port_ctrl.in_reset[*]_reg"]
 to = ["u_port*.port_rst"]
