@@ -1,0 +1,79 @@
+source flow/lib/open.tcl
+set corner $::env(VIEW_CORNER)
+set output_dir $::env(HANDOFF_DIR)
+read_db $::env(DATABASE)
+set ::clock_tree_built 1
+
+if {$::env(HANDOFF_STEP) eq "liberty"} {
+
+  # The timing model is written as the partition's views are: without input drivers, since the model would
+  # count the clock port's driver into every arc, and with scan_mode, scan_en and the scan inputs free, so that
+  # the model carries the checks of both modes. A level whose constraints have no views mode of their own gets
+  # the same by dropping its set_driving_cell and its case analysis on the test controls here.
+  rename ::set_driving_cell ::handoff_set_driving_cell
+  set dropped 0
+  proc ::set_driving_cell {args} {
+    incr ::dropped
+  }
+  set code [catch {read_constraints $::env(SDC_FILE)} result]
+  rename ::set_driving_cell {}
+  rename ::handoff_set_driving_cell ::set_driving_cell
+  if {$code} {
+    error $result
+  }
+  set test_ports [get_ports -quiet {scan_mode scan_en scan_in*}]
+  unset_case_analysis $test_ports
+  puts "handoff: $dropped set_driving_cell commands dropped, case analysis lifted from [llength $test_ports] test ports"
+
+  # Parasitics after the constraints: read before them, the ports' 4 fF load stayed in the model's output arcs
+  # (40 ps at an output that a hold buffer drives), although the model sets port loads aside.
+  read_spef $::env(SPEF)
+  report_parasitic_annotation
+
+  write_timing_model -library_name ${design}_$corner -cell_name $design $output_dir/${design}_$corner.lib.new
+  file rename -force $output_dir/${design}_$corner.lib.new $output_dir/${design}_$corner.lib
+
+} else {
+
+  # the mode's constraints as signed off, written back as OpenSTA reads them. The parasitics come first here,
+  # since the port budgets count from the mean register arrival that they give.
+  read_spef $::env(SPEF)
+  report_parasitic_annotation
+  set mode $::env(SIGNOFF_MODE)
+  read_constraints $::env(SDC_FILE)
+  set text_file $output_dir/${design}_$mode.sdc
+  write_sdc -no_timestamp -digits 4 $text_file.raw
+  set raw [open $text_file.raw]
+  set text [read $raw]
+  close $raw
+  file delete $text_file.raw
+
+  # the flow reads the kit's SRAM views under a name per corner (flow/lib/open.tcl); the chip reads its own
+  set brace [format %c 123]
+  foreach macro $macros {
+    set text [string map [list "$brace${macro}_$corner/" "$brace*/"] $text]
+  }
+
+  set mean {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latency [mean_clock_arrival $name]
+    if {$latency != 0} {
+      lappend mean [format "#   %-12s %6.1f ps" $name $latency]
+    }
+  }
+  set sdc [open $text_file.new w]
+  puts $sdc "# $design, $mode mode: the constraints with which the core was signed off, read with its netlist and"
+  puts $sdc "# parasitics. Clocks are propagated from the core's clock ports. Each port budget counts from the mean"
+  puts $sdc "# clock arrival at the core's registers, given as -reference_pin on the register nearest that mean at"
+  puts $sdc "# the slow corner. A chip that times the core by its Liberty view instead adds the mean arrival to an"
+  puts $sdc "# input delay and subtracts it from an output delay; at the slow corner it is"
+  puts $sdc [join $mean "\n"]
+  puts $sdc "# A clock that reaches no register of this level (a clock passed on to a partition) has its budgets"
+  puts $sdc "# counted from the clock port. The driving cell and load on the ports are the core's own budget; the chip"
+  puts $sdc "# replaces them by its own. Every exception's reason is written beside it in the level's own constraints."
+  puts $sdc ""
+  puts -nonewline $sdc $text
+  close $sdc
+  file rename -force $text_file.new $text_file
+}
