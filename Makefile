@@ -34,6 +34,7 @@ signoff: all
 	signoff run signoff/ru_port.toml || status=1; \
 	signoff run signoff/thames_fhm.toml || status=1; \
 	$(MAKE) project-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # project checks on the final views of both levels
@@ -159,3 +160,75 @@ $(BUILD)/thames_fhm/shift.odb: $(BUILD)/thames_fhm/shift.hash
 	done
 thames_fhm-shift: $(BUILD)/thames_fhm/shift.odb
 .PHONY: thames_fhm-shift
+
+# hand-off views for chip integration, one folder per level, from the final databases
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS = $(foreach ext,.gds .lef .v _pg.v .spef,$(HANDOFF)/$(1)/$(1)$(ext)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+# wall time and peak memory of every step
+MEASURED = /usr/bin/time -a -o $(HANDOFF)/log/steps.txt -f "%e s %M kB $(1)"
+HANDOFF_SESSION = cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(HANDOFF)/log/$(1) SDC_FILE=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) \
+  DATABASE=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef HANDOFF_DIR=$(HANDOFF)/$(1)
+
+# the final stage writes these beside its database
+$(BUILD)/%/final.v $(BUILD)/%/final_pg.v $(BUILD)/%/final.spef $(BUILD)/%/final.gds: $(BUILD)/%/final.odb ;
+
+# Layout, netlists and parasitics are copies. The kit has one set of extraction rules, which sign-off also
+# reads for every corner, so each corner's parasitics are the final stage's one extraction.
+define handoff_copies
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/log/$(1)
+	$(call MEASURED,$(1) copies) sh -c 'cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	  cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && cp $(BUILD)/$(1)/final_pg.v $(HANDOFF)/$(1)/$(1)_pg.v && \
+	  cp $(BUILD)/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef'
+	for corner in $(HANDOFF_CORNERS); do ln -sf $(1).spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done
+endef
+
+# the constraints of each mode, one session a mode
+define handoff_constraints
+	for mode in $(HANDOFF_MODES); do \
+	  $(call HANDOFF_SESSION,$(1)) HANDOFF_STEP=constraints SIGNOFF_MODE=$$mode VIEW_CORNER=slow \
+	    $(call MEASURED,$(1) constraints $$mode) $(OPENROAD) flow/lib/handoff.tcl \
+	    2>&1 | tee $(HANDOFF)/log/$(1)_$$mode.sdc.log > /dev/null || exit 1; \
+	done
+endef
+
+# The partition's LEF and Liberty are its views, which the top was built with.
+$(eval $(call stamp,handoff,ru_port,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/ru_port/setup.tcl \
+  $(SDC_ru_port) $(PARTITION_VIEWS) $(BUILD)/ru_port/views/ru_port_typical.lib $(BUILD)/ru_port/final.odb \
+  $(BUILD)/ru_port/final.v $(BUILD)/ru_port/final_pg.v $(BUILD)/ru_port/final.spef $(BUILD)/ru_port/final.gds))
+$(call HANDOFF_VIEWS,ru_port) &: $(HANDOFF)/ru_port.hash
+	$(call handoff_copies,ru_port)
+	cp $(BUILD)/ru_port/views/ru_port.lef $(HANDOFF)/ru_port/ru_port.lef
+	for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/ru_port/views/ru_port_$$corner.lib $(HANDOFF)/ru_port/; done
+	$(call handoff_constraints,ru_port)
+
+# the top's abstract, its Liberty one session a corner, and its constraints
+$(eval $(call stamp,handoff,thames_fhm,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/lib/handoff_lef.tcl \
+  flow/thames_fhm/setup.tcl $(SDC_thames_fhm) $(VIEWS_thames_fhm) $(BLOCK_VIEWS)/ru_port_typical.lib \
+  $(BUILD)/thames_fhm/final.odb $(BUILD)/thames_fhm/final.v $(BUILD)/thames_fhm/final_pg.v $(BUILD)/thames_fhm/final.spef \
+  $(BUILD)/thames_fhm/final.gds))
+$(call HANDOFF_VIEWS,thames_fhm) $(HANDOFF)/thames_fhm/thames_fhm_pins.csv &: $(HANDOFF)/thames_fhm.hash
+	$(call handoff_copies,thames_fhm)
+	$(call HANDOFF_SESSION,thames_fhm) VIEW_CORNER=slow $(call MEASURED,thames_fhm lef) $(OPENROAD) flow/lib/handoff_lef.tcl \
+	  2>&1 | tee $(HANDOFF)/log/thames_fhm.lef.log > /dev/null
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_SESSION,thames_fhm) HANDOFF_STEP=liberty VIEW_CORNER=$$corner \
+	    $(call MEASURED,thames_fhm liberty $$corner) $(OPENROAD) flow/lib/handoff.tcl \
+	    2>&1 | tee $(HANDOFF)/log/thames_fhm_$$corner.lib.log > /dev/null || exit 1; \
+	done
+	$(call handoff_constraints,thames_fhm)
+
+# the views against each other and against the netlists
+$(eval $(call stamp,handoff,check,flow/scripts/check_views.py flow/scripts/view_timing.tcl flow/scripts/view_abstract.tcl \
+  flow/ru_port/setup.tcl flow/thames_fhm/setup.tcl $(SDC_ru_port) $(SDC_thames_fhm) $(BUILD)/ru_port/final.odb \
+  $(BUILD)/thames_fhm/final.odb $(call HANDOFF_VIEWS,ru_port) $(call HANDOFF_VIEWS,thames_fhm)))
+$(HANDOFF)/check.txt: $(HANDOFF)/check.hash
+	$(call MEASURED,check) $(PYTHON_EXE) flow/scripts/check_views.py $(HANDOFF) ru_port thames_fhm --build $(BUILD) \
+	  | tee $@.new
+	mv $@.new $@
+
+handoff: $(HANDOFF)/check.txt
+.PHONY: handoff
