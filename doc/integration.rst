@@ -1,0 +1,290 @@
+Thames-FHM integration
+======================
+
+Thames-FHM is handed to the chip as one hard macro, ``thames_fhm``, which holds four copies of the partition
+``ru_port`` and twelve SRAM macros. The chip places it, feeds its supplies at bumps above it, routes over it on the
+free part of M7 and on M8 and M9, and times it through its Liberty view or through its netlist and parasitics.
+This document gives what the chip needs for each of these. Every figure comes from the final databases of run r36
+and the views built from them, unless another run is named. The targets that the figures are held to are the
+specification's, and the Thames-FHM plan derives the sizes and budgets that are restated here.
+
+Outline and pins
+----------------
+
+The macro is 289.98 um wide and 255.96 um high, with its origin at the lower left corner. Its LEF gives it no
+symmetry, so it is placed in R0. Its 954 signal pins stand on the die
+edge as shapes of 0.024 by 0.084 um, on M4 on the west edge and on M5 on the north and south edges. The east edge
+has no pins. ``thames_fhm_pins.csv`` in the hand-off gives every pin's edge, layer and centre, read from the
+database.
+
+======== ===== ====== =============== ===================================================================
+Edge     Layer Pins   Span (um)       Ports, in order along the edge
+======== ===== ====== =============== ===================================================================
+west     M4    35     116.70 to       ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_clk``,
+                      119.96          ``scan_mode``, from the south
+west     M4    89     120.06 to       ``apb_*``, ``apb_clk``, ``core_rst_n``, ``apb_presetn``
+                      129.85
+north    M5    296    40.57 to        DU streams from the west: for each byte k, the bits 8k to 8k+7 of
+                      235.36          ``du_dl_tdata`` and ``du_ul_tdata`` alternating, then ``du_dl_tkeep[k]``
+                                      and ``du_ul_tkeep[k]``; after byte 7 the handshake at 136.00 to 140.60
+                                      (``du_dl_tvalid``, ``du_dl_tready``, ``du_dl_tlast``, ``du_dl_tuser``,
+                                      ``du_ul_tvalid``, ``du_ul_tready``, ``du_ul_tlast``, ``du_ul_tuser``)
+north    M5    1      249.95          ``core_clk``
+south    M5    133    33.37 to 50.46  lane 0: ``ru_rx_block0``, ``ru_rx_clk0`` at 41.82, ``ru_tx_block0``
+south    M5    133    102.11 to       lane 1: ``ru_rx_block1``, ``ru_rx_clk1`` at 110.56, ``ru_tx_block1``
+                      119.20
+south    M5    1      143.00          ``ru_tx_clk``
+south    M5    133    170.75 to       lane 2: ``ru_rx_block2``, ``ru_rx_clk2`` at 179.20, ``ru_tx_block2``
+                      187.84
+south    M5    133    239.48 to       lane 3: ``ru_rx_block3``, ``ru_rx_clk3`` at 247.93, ``ru_tx_block3``
+                      256.57
+======== ===== ====== =============== ===================================================================
+
+The DU pins keep a slot of 0.66 um each. The pin placer chose the order of the bits within each lane bus and
+within the scan and APB groups, and the pin map gives it. Each lane's pins lie below its own partition, so the
+lane nets run straight up from the SerDes at the chip's edge.
+
+Routing over the core
+---------------------
+
+The core's M7 tracks lie at x = 0.016 + 0.064n um from its origin (4,531 tracks). The chip must place the macro
+with these tracks on its own M7 grid.
+
+M1 to M6 are taken over the whole die in the LEF, apart from a window of the layer's spacing around each pin. On
+M7 the core keeps 47 bands of 33 tracks free for the chip, one every 6.144 um from x = 0.016 um, each 2.048 um
+wide. The core's own routes stay out of them. The LEF takes the 63 tracks between two bands with one obstruction,
+written with a design-rule width of 0.032 um, so that the chip's wire on a band's edge track keeps only the minimum
+spacing to it. The core's supply via stacks do enter the bands, and the LEF lists each of their M7 shapes:
+
+- over each partition, the stacks from the partition's M6 straps to the core's M8 straps are bars of 55.57 um
+  across the partition and 0.11 to 0.27 um high, one on each rail's strap, so two in every 5.4 um of height;
+- elsewhere, the stacks from the M5 straps to M8 leave pads of 0.032 by 0.42 to 0.44 um on the M5 straps' columns.
+
+Read back from the LEF, 340 of the 4,531 tracks (7.5%) run free over the whole height of the core, and 33.3% of
+all M7 track length is free. No track crosses the partition row (y = 5.4 to 118.8 um) over a partition, so
+routes that must cross the core from south to north can use only the free tracks over the margins and the channels
+between the partitions:
+
+=================== ======= ==========================================
+x (um)              Tracks  Over
+=================== ======= ==========================================
+0.016 to 14.032     84      the west margin, in runs between pads
+73.744 to 81.936    66      the channel between u_port0 and u_port1
+141.328 to 149.520  62      the channel between u_port1 and u_port2
+208.912 to 217.104  66      the channel between u_port2 and u_port3
+276.496 to 284.688  62      the east margin, in runs between pads
+=================== ======= ==========================================
+
+This misses the third of the tracks that the chip reserves, and stands among the open items.
+
+M8 and M9 carry only the core's supply straps, which the LEF gives as pins. The tracks between them are free. The
+LEF holds no cut shapes, since the core's V7 and V8 cuts all lie under its M8 straps and M6 is taken whole.
+
+Power
+-----
+
+The core has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its grid ends in straps on M8 and M9, which
+the LEF gives as the shapes of the VDD and VSS pins.
+
+===== ========== ======= ============================== =====================================================
+Layer Direction  Width   Pitch per rail                 Remark
+===== ========== ======= ============================== =====================================================
+M5    vertical   0.12 um 5.4 um                         the top's cells; the partitions have their own
+M8    horizontal 0.49 um 5.4 um, 47 straps per rail     over a partition, on the partition's M6 supply straps
+M9    vertical   1.6 um  5.4 um, 53 straps per rail,    grid pins, fed at the bumps
+                         1.0 um apart
+===== ========== ======= ============================== =====================================================
+
+The chip feeds the core at its bumps above the core, each bump a 16 um pad on the M9 straps below it. The core was
+analyzed with each rail's bumps 50 um apart in both directions, VDD at (20 + 50i, 20 + 50j) um and VSS at
+(45 + 50i, 45 + 50j) um from the macro's origin, which gives 30 VDD and 25 VSS bumps. Another bump map needs the
+core's drop analyzed again.
+
+The static IR-drop limit is 3% of the supply (18.9 mV) at every cell, counted from the bump. It is shared as 2%
+(12.6 mV) at the top level and 1% (6.3 mV) inside a partition, since the two drops add. No part is left for the
+chip: the chip must hold each bump at the full supply, and its own grid and package drop comes before the bump.
+
+=============== ======== ================================================================
+Level           Share    Measured
+=============== ======== ================================================================
+top             2%       1.718% (10.83 mV) on VSS and 1.39% on VDD at 81.00 mW, SS, the
+                         bench's workload (run r36)
+partition       1%       0.365% (2.30 mV, run r20)
+=============== ======== ================================================================
+
+Clocks
+------
+
+All clocks are asynchronous to each other, so the chip need not balance one against another. Each enters the core at
+one pin, and the core's own paths depend only on its internal trees.
+
+============ ============ ========== ================================================================
+Clock        Frequency    Pin edge   Source and use
+============ ============ ========== ================================================================
+core_clk     1.03125 GHz  north      fronthaul PLL; the top and every partition
+ru_rx_clk0-3 390.625 MHz  south      lane N's recovered clock (the period is timed 100 ppm short);
+             (±100 ppm)              partition N only
+ru_tx_clk    390.625 MHz  south      transmit PLL; every partition
+apb_clk      100 MHz      west       APB host; the top only
+scan_clk     100 MHz      west       tester, shift mode only; every register
+============ ============ ========== ================================================================
+
+The insertion delay runs from the clock pin to the clock pins of the registers. The table gives the earliest and
+latest arrival at each corner, without derates, from the final netlist and parasitics of run r36 with the partition
+by its view, whose own insertion is added at its clock pins. Partition registers on the lane clocks are reached
+only through the partition's clock pins.
+
+============ ====================== ============== ============== ==============
+Clock        Sinks                  Slow (ps)      Typical (ps)   Fast (ps)
+============ ====================== ============== ============== ==============
+core_clk     top registers          311.9 to 387.3 250.0 to 317.8 217.6 to 282.6
+core_clk     SRAMs (estimate)       323.5 to 369.1 261.1 to 298.3 227.8 to 263.1
+core_clk     partition registers    361.6 to 428.5 293.9 to 345.0 258.7 to 303.1
+ru_rx_clkN   partition N registers  103.7 to 137.8 82.2 to 113.7  70.9 to 101.6
+ru_tx_clk    partition registers    167.8 to 203.1 132.8 to 162.3 114.0 to 141.7
+apb_clk      top registers          105.9 to 122.3 82.5 to 94.3   70.0 to 79.8
+scan_clk     top registers          375.7 to 452.8 308.0 to 377.3 271.9 to 338.3
+scan_clk     SRAMs (estimate)       387.4 to 434.6 319.1 to 357.8 282.1 to 318.8
+scan_clk     partition registers    249.6 to 409.3 199.1 to 329.2 172.7 to 288.8
+============ ====================== ============== ============== ==============
+
+The core's Liberty views state this insertion in their clock tree path arcs. The partition's arcs agree with its
+netlist. The top's do not: the timer counts a partition's clock pin as the end of the tree without the
+partition's own insertion, so at the slow corner the view gives ``core_clk`` an earliest insertion of 311.9 ps and
+a latest of 216.7 ps, and the lane clocks about 0.1 ps. A chip that balances the core's clock pins against its own
+logic must take the table above.
+
+The core's constraints carry the whole allowance for clock uncertainty on each clock (setup 30 ps on
+``core_clk``, 75 ps on the port clocks, 300 ps on ``apb_clk`` and ``scan_clk``, and 8 ps hold on every clock).
+The chip's jitter at the clock pins must stay within it. Skew that the chip adds between a core clock pin and its
+own registers on the same clock reaches only the paths across the boundary, and there it is part of the outside
+share of the port budgets below, which count from the mean arrival at the core's registers (given in the header of
+each hand-off SDC). A chip that clocks its registers on a DU or APB port at that mean arrival adds no skew.
+
+Resets
+------
+
+=========== ======================== ============================ ===========================================
+Reset       Assertion                Minimum length               Clears
+=========== ======================== ============================ ===========================================
+core_rst_n  low, asynchronous        64 core_clk cycles           the top's core_clk logic and counters; holds
+                                                                  every port in reset
+apb_presetn low, asynchronous        3 apb_clk cycles             the APB slave and the core side of the APB
+                                                                  handshake
+=========== ======================== ============================ ===========================================
+
+Both resets are released through two-stage synchronizers inside the core, so the chip may release them at any
+time. The clock of each must run for the whole minimum length. Either may be asserted alone, in any order and at
+any time, and the APB handshake survives a reset of either side (the Thames-FHM interface, APB handshake across
+clocks). At power-up the chip holds both resets asserted until the clocks run and then keeps each for its minimum
+length. Each port's own reset, ``port_rst``, is made inside the core and needs nothing from the chip. The reset
+synchronizers stay off the scan chains and are held inactive in shift mode.
+
+Port timing budgets
+-------------------
+
+Each budget is the part of the clock period that lies outside the core, counted from the mean arrival of the clock
+at the core's registers. Every input is assumed driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 4 fF.
+
+=============================== ========== =============== ==================================================
+Ports                           Clock      Outside, in     Assumed outside
+                                           and out
+=============================== ========== =============== ==================================================
+``du_dl_*``, ``du_ul_*``        core_clk   390 ps          the DU MAC abuts the core's north edge
+``ru_rx_blockN``                ru_rx_clkN 1,280 ps        the SerDes at the chip's edge, below each lane;
+                                                           the clock reaches no top register, so the budget
+                                                           counts from the clock pin
+``ru_tx_blockN``                ru_tx_clk  1,280 ps        as for ``ru_rx_blockN``
+``apb_*``                       apb_clk    4 ns            the APB host
+``core_rst_n``, ``apb_presetn`` none       0.8 ns spread   asynchronous assertion; the bound holds from the
+                                                           pin to every reset synchronizer, with no hold check
+=============================== ========== =============== ==================================================
+
+In shift mode every input and output is timed against ``scan_clk`` with 4 ns outside, in and out. The scan outputs
+are not timed in functional mode, where they show only the last register of their chain.
+
+Scan
+----
+
+The core has 16 chains of the kit's SDFH flops, which have only an inverted output, so some chains invert. Each
+chain stays in one clock domain and starts and ends at the core's pins. Shift mode sets ``scan_mode`` = 1 and
+``scan_en`` = 1 and clocks every register from ``scan_clk`` through the clock mux at the root of its domain;
+``scan_mode`` is static and ``scan_en`` is timed against ``scan_clk``. Functional mode holds ``scan_mode`` at 0.
+
+============ ============== =========== ========= =========
+Chain (bit)  Level          Domain      Flops     Inverting
+============ ============== =========== ========= =========
+0, 1, 2      top            core_clk    7,763     yes
+3            top            apb_clk     93        yes
+4, 7, 10, 13 u_port0 to 3   core_clk    4,644     no
+5, 8, 11, 14 u_port0 to 3   ru_rx_clk   625       yes
+6, 9, 12, 15 u_port0 to 3   ru_tx_clk   262       no
+============ ============== =========== ========= =========
+
+The lengths are those that the project's scan shift simulation traced through the final netlists of run r36
+(45,506 flops). Loading the longest chain takes 7,763 cycles, 77.6 us at 100 MHz.
+
+SRAM timing views
+-----------------
+
+The kit's SRAM views exist at the typical corner only, with a flat access time of 218 ps. The core is signed off
+with them at every corner and with 10% of derate on their delays. The core's Liberty views are written with derates
+set aside, so the SRAMs inside them count at their typical timing at the slow and fast corners too. Every figure in
+this document that rests on an SRAM path or an SRAM clock pin (the memory rows of the insertion table) is therefore
+an estimate.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL`` from the level's final database, and
+``make signoff`` builds them too. They depend on the final databases through content hashes, so a new layout makes
+new views. A level's folder holds:
+
+=============================== ================================================ ================ ==============
+File                            Content                                          thames_fhm       ru_port
+=============================== ================================================ ================ ==============
+LEVEL.gds                       layout, a copy of the final stage's GDS          224.8 MB         33.7 MB
+LEVEL.lef                       abstract: outline, pins, obstructions, supplies  0.32 MB          1.19 MB
+LEVEL_CORNER.lib                timing model of each corner (slow, typical,      1.5 MB each      0.68 MB each
+                                fast)
+LEVEL.v, LEVEL_pg.v             netlist, without and with supply connections     13.8, 17.7 MB    2.8, 3.5 MB
+LEVEL.spef, LEVEL_CORNER.spef   parasitics, one extraction linked to each corner 231.8 MB         37.1 MB
+LEVEL_func.sdc, LEVEL_shift.sdc constraints of each mode                         0.34, 0.44 MB    0.20, 0.20 MB
+thames_fhm_pins.csv             pin map: edge, layer and centre of every pin     44 kB
+=============================== ================================================ ================ ==============
+
+The sizes are those of run r36.
+
+The partition's LEF and Liberty are its own views, which the top was built with. Its LEF gives its shapes as they
+are, so that the top reaches its pins. The top's LEF is written from its database for the chip as this document
+describes. The Liberty of each corner is written in a session of that corner alone, without input drivers, with
+the test controls free, so that it carries the checks of both modes, and with derates and port loads set aside. It
+gives one clock-to-output table, the latest. At the top the earliest arrival at a DU output lies up to 28.0 ps
+before that table's figure at the slow corner and 15.5 ps before it at the fast corner (30.2 ps at ``scan_out[1]``
+in shift mode), so a chip that checks hold at its registers behind the core's outputs must time them from the
+netlist or allow that much. The kit has one set of extraction rules, which sign-off also reads at every corner, so
+the parasitics of every corner are the final stage's one extraction. The SDC of each mode holds the constraints
+with which the level was signed off, with clocks propagated and each port budget referred to the register nearest
+the mean arrival, read with the level's netlist and parasitics.
+
+``make handoff`` ends with a check of the views against each other: the same pins and directions in the LEF, every
+Liberty and the netlist; the LEF's outline against the database and the GDS; the free M7 tracks of the LEF read
+back; every Liberty corner linked under a netlist that instantiates it; and each Liberty's input-to-register,
+register-to-output and clock insertion figures against the level's netlist and parasitics, within 5 ps.
+
+Open items
+----------
+
+- GDS: the GDS of both levels reaches below the origin, the top's to (-0.081, -0.096) um and the partition's to
+  (-0.081, -0.092) um, and the check fails on it. The stream step draws each router patch of the DEF (a ``RECT``
+  after a point) as a box from the patch to near the origin, which puts large boxes on the routing layers into the
+  GDS of run r36. The GDS is not fit for the chip until the stream step is mended and run again.
+- M7: 340 of 4,531 tracks free over the core's height, against a third (Routing over the core).
+- Liberty of the top: clock tree path arcs without the partitions' insertion; at every level one clock-to-output
+  table, the latest (Views).
+- Timing of the top (signoff/pending, run r36): hold -11.4 ps at FF in shift mode; flat timing -18.0 ps hold at
+  the fast corner in shift mode; ``core_clk`` at the top's registers 354.4 to 419.6 ps against 300 to 350 ps,
+  113.1 ps across the hierarchy against 100 ps; ``scan_clk`` 319.0 to 510.4 ps against 350 ps.
+- Slew and clock slew (signoff/pending): 81 pins over the slew limit at SS, 10 clock pins at 71.0 ps against
+  60 ps at TT in run r36; 7 partition clock pins at 63.8 ps (run r34).
+- No DRC or LVS verdict at either level (signoff/pending).
