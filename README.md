@@ -11,7 +11,8 @@ the hardened partition `ru_port`.
 ![Partition after routing](runs/ru_port_final.png) ![Top GDS, M2 to M7, router violations in black (run r36)](runs/thames_fhm_final.png)
 
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
-frame formats, registers, concurrent requests) and the review table.
+frame formats, registers, concurrent requests) and the review table. The integration notes give the chip what it
+needs to place, power, route, clock and test the core.
 
 ## Targets and results
 
@@ -133,6 +134,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ru_port-final`, `make ru_port-views` | the partition through clock trees, routing, ECO and GDS, then its LEF, netlist and one Liberty per corner |
 | `make thames_fhm-final` | the top through its clock trees, the shift stage (shift-mode hold repair in a session of its own), routing, an ECO stage that passes the routed database on as it is, and GDS |
 | `make thames_fhm-cts BLOCK_VIEWS=folder` | a top stage on a saved copy of the partition's views |
-| `make signoff` | every level to GDS, `signoff run` at both levels and `make project-checks` (the project's own checks: flat timing, clock trees across the hierarchy, Gray buses, SLVT and floorplan, alignment window, scan shift and four-state reset simulations) |
+| `make signoff` | every level to GDS, `signoff run` at both levels and `make project-checks` (the project's own checks: flat timing, clock trees across the hierarchy, Gray buses, SLVT and floorplan, alignment window, scan shift and four-state reset simulations), then `make handoff` |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty of each corner, netlists, parasitics, SDC of each mode), checked against each other and against the netlists (see Thames-FHM integration, Views) |
 
 build/ may be a link to a folder outside the checkout; every result rebuilds from the committed files.
