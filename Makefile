@@ -112,7 +112,7 @@ $(call openroad_stage,$(1),place,placed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/gplace.
 $(call openroad_stage,$(1),cts,cts.odb,$(COMMON_$(1)) $(BUILD)/$(1)/placed.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl)
 $(call openroad_stage,$(1),route,routed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/$(ROUTE_FROM_$(1)).odb flow/lib/route.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route.tcl))
 $(call openroad_stage,$(1),eco,eco.odb,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/lib/eco_incremental.tcl flow/lib/eco_vt.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl)
-$(call openroad_stage,$(1),final,final.odb,$(COMMON_$(1)) $(BUILD)/$(1)/eco.odb flow/lib/final.tcl flow/lib/stream.py)
+$(call openroad_stage,$(1),final,final.odb,$(COMMON_$(1)) $(GDS_$(1)) $(BUILD)/$(1)/eco.odb flow/lib/final.tcl flow/lib/stream.py)
 
 # layout picture of a stage's database, units in colour
 $(1)-picture:
@@ -134,6 +134,7 @@ ROUTE_FROM_thames_fhm := shift
 BLOCK_VIEWS ?= $(BUILD)/ru_port/views
 VIEWS_thames_fhm := $(BLOCK_VIEWS)/ru_port.lef $(BLOCK_VIEWS)/ru_port_slow.lib $(BLOCK_VIEWS)/ru_port_fast.lib
 PARTITION_VIEWS := $(BUILD)/ru_port/views/ru_port.lef $(BUILD)/ru_port/views/ru_port_slow.lib $(BUILD)/ru_port/views/ru_port_fast.lib
+GDS_thames_fhm := $(BLOCK_VIEWS)/ru_port.gds
 
 $(foreach name,$(LEVELS),$(eval COMMON_$(name) := flow/lib/open.tcl flow/lib/check.tcl flow/lib/report.tcl flow/$(name)/setup.tcl $(SDC_$(name)) $(VIEWS_$(name))))
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
@@ -146,9 +147,13 @@ $(PARTITION_VIEWS) $(BUILD)/ru_port/views/ru_port_typical.lib &: $(BUILD)/ru_por
 	    DATABASE=$(BUILD)/ru_port/$(ABSTRACT_FROM).odb \
 	    $(OPENROAD) flow/lib/views.tcl 2>&1 | tee $(BUILD)/ru_port/views_$$corner.log > /dev/null || exit 1; \
 	done
-	if [ -f $(BUILD)/ru_port/$(ABSTRACT_FROM).gds ]; then cp $(BUILD)/ru_port/$(ABSTRACT_FROM).gds $(BUILD)/ru_port/views/ru_port.gds; fi
 ru_port-views: $(PARTITION_VIEWS)
 .PHONY: ru_port-views
+
+# the partition's layout, which the top's stream places four times; copied whenever the partition streams again
+$(BUILD)/ru_port/views/ru_port.gds: $(BUILD)/ru_port/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 # shift-mode hold repair of the top, after its clock trees
 $(eval $(call stamp,thames_fhm,shift,$(COMMON_thames_fhm) $(BUILD)/thames_fhm/cts.odb flow/lib/shift.tcl flow/thames_fhm/clock.tcl))
