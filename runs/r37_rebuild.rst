@@ -57,13 +57,15 @@ ECO                     +23.1       0           +9.2        22,143      10.2%
 final                   +15.1       0           +9.2        22,143      10.2%
 ======================= =========== =========== =========== =========== ========
 
-Sign-off of the partition (signoff 1.6d, every check but drc, lvs, levels and record, 3 jobs, 20 minutes) passed
-22 checks: setup and hold in both modes at every corner (setup +13.7 ps at SS on the port_rst crossing, hold
-+9.2 ps at FF), equiv, crossings, constrained, power (3.855 mW at SS), IR (0.369%, 2.32 mV), bench, coverage
-(97.30% of lines, 97.64% of branches), mutants (93.3% and 80.0%), gatesim and the rest. Two misses are new or
-remain::
+The whole sign-off run of the partition (``signoff run signoff/ru_port.toml --record``, signoff 1.6d, 3 jobs,
+29 minutes, beside the top's clock-tree stage) ends in SIGNOFF OPEN: 25 checks pass and the two that fail stand in
+signoff/pending (runs/r37_partition_signoff_excerpt.txt). Setup and hold pass in both modes at every corner (setup
++13.7 ps at SS on the port_rst crossing, hold +9.2 ps at FF), and so do rtl, equiv, crossings, constrained, power
+(3.855 mW at SS), IR (0.369%, 2.32 mV), bench, coverage (97.30% of lines, 97.64% of branches), mutants (93.3% and
+80.0%), gatesim, and, for the first time, drc (1,439 s) and lvs (90 s) on the GDS of the fixed stream
+(runs/gds_stream_study.rst). runs/signoff.csv holds its 17 figures. The two misses::
 
-   FAIL  electrical   slew/func/SS: 2 pins over; worst u_rx_fifo.entry[0][57]_reg/SI 0.3557 ns (at most 0.32),
+   OPEN  electrical   slew/func/SS: 2 pins over; worst u_rx_fifo.entry[0][57]_reg/SI 0.3557 ns (at most 0.32),
                       eco_fixed_scan_in_1__21859/Y 0.3521 ns (at most 0.32)
    OPEN  clocks       slew/func/TT: 69.554 ps (at most 60), u_rx_fifo.entry[6][54]_reg/CLK; 21 of 5553 pins over
 
@@ -73,5 +75,41 @@ cells' own SS to TT ratio of 1.37, does not hold for leaf nets whose slew is mos
 slew before its own reroute. Neither was mended in this run, since any change of the partition changes its views,
 and the top was already placed on them.
 
-Not run here: the partition's drc and lvs (see runs/gds_stream_study.rst for the stream fault that came to light
-while the views were checked).
+Before the whole run, drc and lvs of the partition ran alone of the other checks beside the top's clock-tree
+stage and passed as well (lvs in 50 s, drc in 528 s).
+
+Top: clock trees
+----------------
+
+core_clk and scan_clk now enter side by side on the north edge straight above the core clock mux (169.1 and
+171.1 um), where core_clk entered at the north-east corner and scan_clk on the west edge up to run r36. Four trees
+were built on one placement of the top (partition views of the first partition trial, 3 threads each) and read at
+SS with the late derate on placement parasitics by flow/scripts/clock_stage.tcl, which reads run r36's shift-stage
+database as 355.6 to 419.3 ps for core_clk at the top's registers, against 354.4 to 419.6 ps on its final layout:
+
+====================================== ================== ================= ============== =================
+Tree                                   core_clk, top      core_clk,         scan_clk, top  scan_clk,
+                                       registers          partition pins    registers      partition pins
+====================================== ================== ================= ============== =================
+r36 (north-east pin, quarters at top)  355.6 to 419.3     249.5             412.2 to 483.3 121.3 to 159.1
+A: pins above the mux, sixths at top   293.7 to 366.1     190.2             285.7 to 384.1 166.4
+B: as A, eighths at top                274.9 to 364.4     190.2             266.9 to 384.1 166.4
+C: pins and mux at the centre line,    300.3 to 363.1     179.7             285.9 to 348.7 168.8
+   the mux above the banks
+A2: as A, no delay before the          293.7 to 366.1     168.1             285.7 to 358.1 166.4
+   partition pins, 3 on the APB branch
+====================================== ================== ================= ============== =================
+
+Above the leaves and branches of 12, the top of the tree now takes sixths of its area rather than quarters, which
+takes one stage out (six below the mux rather than seven). The latest registers lie at the west and east ends of
+the alignment band, about 260 um of wire from the pins in every variant, and none came under 350 ps; the centre
+line gained 3 ps, and was not taken. A2 was built: the partition pins, no longer held back, put the partitions'
+core_clk registers (149 to 207 ps inside, from their views) at about 317 to 375 ps, within 100 ps of the top's. On
+the run's own placement the tree reads 297.1 to 367.4 ps at the top's registers and SRAMs for core_clk, 168.1 ps
+at the partition pins, and 289.1 to 359.4 ps for scan_clk at the top's registers with 166.5 ps at the partition
+pins. The partitions' own scan_clk path takes 170 to 247 ps (266 ps for the falling edge) from their views, against
+the plan's 190 ps, so their registers take scan_clk at up to about 413 ps, over the 350 ps budget, and no trunk from
+the north edge reaches the partition pins in the 103 ps that would leave.
+
+The shift stage's first try repaired hold at 35 ps of margin and put 27,396 delay cells on the scan paths; it was
+stopped, and the stage keeps 20 ps.
