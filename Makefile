@@ -110,7 +110,7 @@ $(call openroad_stage,$(1),gplace,gplace.odb,$(COMMON_$(1)) $(BUILD)/$(1)/floorp
 $(call openroad_stage,$(1),place,placed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/gplace.odb flow/lib/place.tcl)
 $(call openroad_stage,$(1),cts,cts.odb,$(COMMON_$(1)) $(BUILD)/$(1)/placed.odb flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl)
 $(call openroad_stage,$(1),route,routed.odb,$(COMMON_$(1)) $(BUILD)/$(1)/$(ROUTE_FROM_$(1)).odb flow/lib/route.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/route.tcl))
-$(call openroad_stage,$(1),eco,eco.odb,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/lib/eco_incremental.tcl flow/lib/eco_vt.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl)
+$(call openroad_stage,$(1),eco,eco.odb,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb flow/lib/eco.tcl flow/lib/eco_incremental.tcl flow/lib/eco_route.tcl flow/lib/eco_vt.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl)
 $(call openroad_stage,$(1),final,final.odb,$(COMMON_$(1)) $(BUILD)/$(1)/eco.odb flow/lib/final.tcl flow/lib/stream.py)
 
 # layout picture of a stage's database, units in colour

@@ -1,11 +1,7 @@
-# Incremental ECO on a routed database, sourced by the ECO stage for a level that sets eco_incremental. No level
-# sets it since run r35, whose trial at the top stopped at DRT-1231 in four rounds (see the top's ECO file). The
-# failing pins were all scan-enable or scan-input pins of registers that the ECO had not changed. Run again on
-# that database with the detailed route in a session of its own, it stopped at the first of them once more, a
-# pin whose scan-enable net had kept its wires, so the stop does not come from the nets that the ECO frees. The
-# session has read the extracted parasitics into every corner. Only new, resized and moved cells change, and only
-# the nets on their pins and the small nets beside them lose their wires; every other wire stays as the detailed
-# router left it.
+# Incremental ECO on a routed database, sourced by the ECO stage for a level that sets eco_incremental. The session
+# has read the extracted parasitics into every corner. Only new, resized and moved cells change, and only the nets
+# on their pins lose their wires, with the few nets that the detailed router would stop at (see below); every other
+# wire stays as the detailed router left it.
 #
 # Moves that rewire an unchanged cell are left out: buffer removal (which merges nets), pin swapping and gate
 # cloning (which move loads between nets of unchanged drivers). Sizing, Vt swap and buffering change only cells
@@ -101,57 +97,14 @@ if {[dict size $before] + $inserted < [llength [$block getInsts]]} {
   puts "eco: [expr {[llength [$block getInsts]] - [dict size $before] - $inserted}] cells added by the setup repair"
 }
 
-# cells within reach um of a changed cell, in its row and the rows above and below, the changed cells included
-proc cells_near {names reach} {
-  set block [ord::get_db_block]
-  set bin [ord::microns_to_dbu 10]
-  set margin [ord::microns_to_dbu $reach]
-  set row [ord::microns_to_dbu 0.27]
-  set grid {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set b [expr {[$box xMin] / $bin}]} {$b <= [$box xMax] / $bin} {incr b} {
-      dict lappend grid [list [expr {[$box yMin] / $row}] $b] $inst
-    }
-  }
-  set near {}
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $row}]
-    set y1 [expr {[$box yMax] + $row}]
-    for {set r [expr {$y0 / $row}]} {$r <= $y1 / $row} {incr r} {
-      for {set b [expr {$x0 / $bin}]} {$b <= $x1 / $bin} {incr b} {
-        if {![dict exists $grid [list $r $b]]} {
-          continue
-        }
-        foreach inst [dict get $grid [list $r $b]] {
-          set other [$inst getBBox]
-          if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
-            dict set near [$inst getName] 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $near]
-}
-
-# the wires of every net on the named cells go, or of those with at most max_pins pins; returns their count
-proc destroy_wires {names {max_pins 1000000}} {
+# the wires of every signal net on the named cells go; returns their count
+proc destroy_wires {names} {
   set block [ord::get_db_block]
   set destroyed 0
   foreach name $names {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $max_pins} {
         continue
       }
       if {[$net getWire] ne "NULL"} {
@@ -163,56 +116,123 @@ proc destroy_wires {names {max_pins 1000000}} {
   return $destroyed
 }
 
-# The wires of every net on a changed cell go, where the repair has left any, and those of the small nets (at most
-# eight pins) on the cells beside them, so that the router finds their pins free; the incremental global route
-# gives them new guides.
+# The detailed router writes a wire that crosses the edge of one of its workers as two wires, cut where they meet.
+# The first pass of an incremental route sets up every worker, and a worker takes a cut end inside a pin of the
+# same net for a connection to that pin. Where the pin's access points all lie beyond the cut, the worker finds
+# none of them in its box and the router stops with DRT-1231 (scan-enable pins of SDFHx1, whose M2 bar is 1 um
+# long, in the trials on runs r34 to r36). Worker edges lie on the gcell grid, so every net with a wire end cut on
+# a gcell line across the wire and inside one of its own pins is returned, with that pin and point.
+proc nets_cut_at_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y {}
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # truncated ends (extension 0) of straight wires, on a gcell line across the wire
+    set cuts {}
+    set layer {}
+    set path {}
+    $decoder begin [$net getWire]
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        if {$op == $::odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {$path ne {}} {
+          lassign [lindex $path end] x0 y0 ext0
+          foreach {px py pext} [list $x0 $y0 $ext0 $x $y $ext] {
+            if {$pext == 0 && (($y0 == $y && [dict exists $lines_x $px]) || ($x0 == $x && [dict exists $lines_y $py]))} {
+              lappend cuts [list $layer $px $py]
+            }
+          }
+        }
+        lappend path [list $x $y $ext]
+        continue
+      }
+      set path {}
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                    $::odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+      }
+    }
+    if {$cuts eq {}} {
+      continue
+    }
+
+    # the net's own pin shapes on the cut's layer
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry shape_layer rect
+        lappend shapes [$iterm getName] $shape_layer [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes PIN/[$bterm getName] [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach cut $cuts {
+      lassign $cut layer x y
+      foreach {pin shape_layer box} $shapes {
+        lassign $box x0 y0 x1 y1
+        if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend found [list [$net getName] $pin [$layer getName] $x $y]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The wires of every net on a changed cell go, where the repair has left any, and those of the nets cut inside
+# their own pins; the incremental global route gives the changed nets new guides, and the cut nets keep theirs.
 set destroyed [destroy_wires [dict keys $changed]]
-set freed [cells_near [dict keys $changed] 1.0]
-incr destroyed [destroy_wires $freed 8]
-puts "eco: [dict size $changed] cells new, resized or moved, [llength $freed] with their neighbours; wires of $destroyed nets removed"
+set cut_nets {}
+foreach cut [nets_cut_at_pins] {
+  lassign $cut net_name pin layer x y
+  puts "eco: wire of $net_name cut inside $pin on $layer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  dict set cut_nets $net_name 1
+}
+foreach net_name [dict keys $cut_nets] {
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [dict size $changed] cells new, resized or moved, [dict size $cut_nets] nets cut inside their pins;\
+  wires of $destroyed nets removed"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
 filler_placement [concat {*}[lmap vt $vts {list DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
-# The router can still stop at a pin without an access point (DRT-1231). In trials on run r34's routed top it
-# stopped at scan pins of untouched registers; once the nets around the stopped pin had lost their wires too, the
-# router went past that pin in the same session. So the nets on the cells within 2 um of each pin that it names go
-# as well, and the route runs again, at most five times; the stage then fails.
-proc cells_around_pins {output reach} {
-  set names {}
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    regsub {/[^/]+$} $pin {} inst_name
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no cell $inst_name for the router's pin $pin"
-    }
-    lappend names $inst_name
-  }
-  if {$names eq {}} {
-    return {}
-  }
-  return [cells_near $names $reach]
-}
-set eco_end_iterations [expr {[info exists eco_end_iterations] ? $eco_end_iterations : 64}]
-set route_command [list detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter $eco_end_iterations -verbose 1]
-set attempt 0
-while {[catch {tee -variable route_output $route_command} message]} {
-  incr attempt
-  set around [cells_around_pins $route_output 2.0]
-  puts "eco: detailed route stopped ($message), attempt $attempt, [llength $around] cells around the named pins"
-  if {$attempt >= 5 || $around eq {}} {
-    error "eco: detailed route stopped $attempt times: $message"
-  }
-  puts "eco: wires of [destroy_wires $around] more nets removed"
-}
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations"
-set out [open $build/eco.violations w]
-puts $out $violations
-close $out
-global_connect
-
-save_design eco
+# The detailed route runs in a session of its own on the saved database, since the router's peak (about 15 GB at
+# the top) would come on top of this session's timing data.
+save_design eco_placed
+set ::env(ECO_END_ITERATIONS) [expr {[info exists eco_end_iterations] ? $eco_end_iterations : 64}]
+exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/eco_route.tcl >@ stdout 2>@ stderr
 eco_extract_apart $build/eco.odb eco
