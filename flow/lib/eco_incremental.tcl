@@ -36,6 +36,10 @@ unset_dont_touch $registers
 puts "eco: setup [format %.1f $setup_before] ps before, [format %.1f [sta::worst_slack -max]] ps after the repair"
 
 # hold: delay cells right in front of each endpoint under the margin that has setup room
+# insert_buffer places each cell through the detailed placer's grid, which no command of this session has set up
+# when the setup repair did not run, and it then stopped the program (SIGFPE in Opendp::pointOffMacro);
+# check_placement sets the grid up.
+check_placement
 set cell [lindex [get_lib_cells */$eco_hold_cell] 0]
 set inserted 0
 set endpoints {}
@@ -224,7 +228,10 @@ foreach net_name [dict keys $cut_nets] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved, [dict size $cut_nets] nets cut inside their pins;\
   wires of $destroyed nets removed"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+# The stage's global-route reserve can be larger than the level's route stage kept (0.15 on every layer at the
+# top, against 0.10 and none on M7), and the incremental router then reports the unchanged routes as congested
+# (GRT-0116 on run r36's database). Congestion is let through, and the detailed router has the last word.
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt -allow_congestion
 
 filler_placement [concat {*}[lmap vt $vts {list DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt}]]
 global_connect
