@@ -161,7 +161,8 @@ proc nets_cut_at_pins {} {
         if {$path ne {}} {
           lassign [lindex $path end] x0 y0 ext0
           foreach {px py pext} [list $x0 $y0 $ext0 $x $y $ext] {
-            if {$pext == 0 && (($y0 == $y && [dict exists $lines_x $px]) || ($x0 == $x && [dict exists $lines_y $py]))} {
+            set across [expr {($y0 == $y && [dict exists $lines_x $px]) || ($x0 == $x && [dict exists $lines_y $py])}]
+            if {$pext == 0 && $across} {
               lappend cuts [list $layer $px $py]
             }
           }
@@ -193,7 +194,8 @@ proc nets_cut_at_pins {} {
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-          lappend shapes PIN/[$bterm getName] [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend shapes PIN/[$bterm getName] [$box getTechLayer] $rect
         }
       }
     }
@@ -216,7 +218,8 @@ set destroyed [destroy_wires [dict keys $changed]]
 set cut_nets {}
 foreach cut [nets_cut_at_pins] {
   lassign $cut net_name pin layer x y
-  puts "eco: wire of $net_name cut inside $pin on $layer at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  set point "([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+  puts "eco: wire of $net_name cut inside $pin on $layer at $point um"
   dict set cut_nets $net_name 1
 }
 foreach net_name [dict keys $cut_nets] {
