@@ -276,5 +276,7 @@ The partition's ECO stage repairs its routed database and routes every net again
 long as the detailed route itself, and the routed top goes to the final stage as it is. The flow library also
 holds an incremental ECO, which reads an extraction made in a session of its own, sizes and buffers the setup
 paths, puts delay cells in front of hold endpoints, legalises only the new and resized cells and routes again only
-the nets on them and the small nets beside them; on the top of run r35 the detailed router stopped in it at scan
-pins without an access point, so no level uses it yet.
+the nets on them. The detailed router writes a wire that crosses the edge of one of its workers as two wires, and
+where that cut lies inside a pin of the same net, the first pass of an incremental route stops at the pin
+(DRT-1231), so those nets are routed again as well. On run r36's routed top it added 19 hold cells and routed
+clean in 43 minutes on four threads; no level uses it yet.

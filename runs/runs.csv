@@ -67,3 +67,6 @@ r36,thames_fhm,groute,-21.5,-875.9,5.8,0,,17181.0,103258,47.6,22.79% of tracks
 r36,thames_fhm,grepair,3.4,0.0,15.0,,,17223.3,103664,47.7,setup margin 20 ps
 r36,thames_fhm,route,-44.1,-242.6,7.8,,0,29692.5,103664,82.3,0 violations after 22 detailed-route passes in 88 min; extraction read back into each corner; area with fill
 r36,thames_fhm,eco,10.4,0.0,7.8,,0,29692.5,103664,82.3,Vt swap on the routed database: 202 cells to SLVT; no wire changed; extraction read back into each corner
+r36a,thames_fhm,eco,,,,,,,,,incremental ECO trial (19 hold cells) without the cut-wire list: DRT-1231 at u_ul_framer.message[570]_reg/SE as the list predicted; second round stopped at the 45-minute limit
+r36b,thames_fhm,eco,,,,,,,,,incremental ECO trial with setup repair (+10.1 ps on estimates) and 19 hold cells: first pass without DRT-1231 and 2312 violations; stopped in the second pass for memory
+r36c,thames_fhm,eco,-44.1,-242.7,12.0,,0,29692.5,103683,82.3,incremental ECO trial: 19 hold cells; 47 nets routed again (9 cut inside their own pins); 0 violations after six passes; route session 43 min on 4 threads; sign-off routing check passes
