@@ -9,9 +9,11 @@ set restitch_chains 1
 set hold_margin 15
 set setup_margin 10
 
-# Shift-mode hold at FF fell 24 ps from the shift stage to the final layout in run r36 (+12.8 to -11.4 ps), and
-# no ECO adds cells to the routed top, so the shift stage repairs with that loss and some room on top.
-set shift_hold_margin 35
+# Shift-mode hold at FF fell 24 ps from the shift stage to the final layout in run r36 (+12.8 to -11.4 ps), on a
+# path from a partition whose scan_clk pin was reached 250 ps before the top's registers, which the balanced trunk
+# now removes. At 35 ps the repair put 27,396 delay cells on the scan paths (a first try of run r37), against
+# 1,131 at 15 ps in run r36, so it keeps 20.
+set shift_hold_margin 20
 
 # The top builds its own trees, as the partition does. The tree builder put the clock gates, SRAMs and
 # partitions on one tree and the registers on another, and balanced the two with delay buffers, which left
