@@ -75,4 +75,11 @@ r37,ru_port,place,155.8,0.0,-59.8,,,3556.5,20445,57.5,
 r37,ru_port,cts,26.4,0.0,7.4,,,3702.6,21985,59.8,leaves of 32 and balancing at 50 ps kept after two trials with leaves of 24
 r37,ru_port,route,50.8,0.0,2.7,,,6187.2,22005,100.0,extraction read back into each corner; area with fill
 r37,ru_port,eco,23.1,0.0,9.2,,0,6187.2,22143,100.0,7 tree cells enlarged by routed slew; 110 hold delay cells; every net routed again
-r37,ru_port,final,15.1,0.0,9.2,,0,6187.2,22143,100.0,sign-off: 22 checks pass; electrical (2 pins) and clock pin slew at TT (21 pins) open; drc and lvs not run
+r37,ru_port,final,15.1,0.0,9.2,,0,6187.2,22143,100.0,whole sign-off run: SIGNOFF OPEN with 25 checks passing (drc and lvs among them); electrical (2 pins) and clock pin slew at TT (21 pins) open
+r37,thames_fhm,synth,,,,,,14057.6,96264,,synthesis keeps every RTL register; partitions and SRAMs as black boxes
+r37,thames_fhm,gplace,-88.9,-969.6,-11.3,,,16125.1,95163,44.7,core_clk and scan_clk pins above the core clock mux
+r37,thames_fhm,place,13.4,0.0,-11.4,,,16125.4,95165,44.7,
+r37,thames_fhm,cts,12.7,0.0,11.5,,,17203.4,102495,47.7,six stages below the core mux; core_clk 297.1 to 367.4 ps at top registers and SRAMs (placement parasitics)
+r37,thames_fhm,shift,5021.6,0.0,-26.0,,,18092.8,117745,50.1,shift-mode hold at FF repaired at 20 ps margin: 15,250 delay cells; -26.0 ps left where the nets are held for functional setup
+r37,thames_fhm,groute,-160.8,-13984.8,-14.3,0,,18092.8,117745,50.1,24.14% of tracks
+r37,thames_fhm,grepair,-7.3,-25.6,15.0,,,18146.0,118226,50.3,setup margin 20 ps; test nets repaired with case analysis lifted

@@ -7,13 +7,11 @@ set eco_hold_cell HB1xp67_ASAP7_75t_R
 # instances resized or buffered by hand, as {instance master} pairs
 set eco_resize {}
 
-# The library's full ECO routes every net again, which at the top takes as long as the detailed route itself. The
-# library's incremental ECO, which routes again only the nets on new, resized and moved cells, was tried on the
-# routed top of run r35: its repair took setup at SS from -121.7 to -38.9 ps on global-route estimates of the
-# changed nets, but the detailed router stopped four times at a scan-enable pin without an access point
-# (DRT-1231), each time at another register, after the nets around the last one had been freed, and the trial was
-# stopped before its fifth and last round. With the route in a fresh session on the saved database it stopped at
-# the first of those pins again, whose net had kept its wires. So the top's ECO keeps every routed wire.
+# The library's full ECO routes every net again, which at the top takes as long as the detailed route itself. Its
+# incremental ECO, which routes again only the nets on new, resized and moved cells, stopped at DRT-1231 on runs r34
+# to r36 where a routed wire ended on a worker's edge inside its own pin; it now frees those nets first and added 19
+# hold cells to run r36's routed top with 0 violations (runs/eco_drt1231.rst). A repair that also sizes and buffers
+# has not yet routed clean with it, so the top's ECO keeps every routed wire.
 set eco_incremental 0
 
 # Run r36 routed clean with setup at -44.1 ps at SS (TNS -242.6 ps), the worst three endpoints in the downlink
