@@ -282,3 +282,29 @@ is an estimate.
        (21.7 mV). From run r36 the check is fed at the bumps, and with M8 and M9 strengthened and clock buffers
        kept between the straps of their rows the top drops 1.718% (10.8 mV) on VSS and 1.39% on VDD
        (runs/r36_top_route.rst).
+   * - R1
+     - top constraints by mode; ``signoff run signoff/thames_fhm.toml --only constrained,crossings`` on run r36's
+       final database and ``--early`` on run r37's synthesized top; clock-tree stage of run r37
+     - With the partition views' arcs disabled by mode and each mode's idle clocks held, ``constrained`` passes
+       (19 of 19 items, where 1,028 partition pins in func and 1,403 clock-gate enables in shift had no bound)
+       and ``crossings`` passes (7 of 7, where 9,763 crossings had no scheme); the early run on the synthesized
+       top passes ``constrained`` too. On run r37's clock-tree database scan_clk reaches the partition pins at
+       166.5 ps, and the partitions' views give 170 to 247 ps from pin to register, so their registers take it at
+       about 336 to 413 ps: over 350 ps, since the partitions' own scan path is about 57 ps longer than the plan's
+       190 ps (runs/r37_rebuild.rst).
+   * - R2
+     - clock-tree stage of run r37 (flow/scripts/clock_stage.tcl, SS with the late derate)
+     - core_clk reaches the top's registers and SRAMs at 297.1 to 367.4 ps and the partition pins at 168.1 ps,
+       which puts the partitions' registers at about 317 to 375 ps, within 100 ps of the top's; the top's latest
+       registers miss 350 ps by 17 ps. scan_clk reaches the top's registers at 289.1 to 359.4 ps. The flat figures
+       of the final layout are the cover of record and are not made yet.
+   * - R3
+     - run r37 floorplan and goals
+     - The die is 289.98 x 255.96 um (74,223.3 um2 against the goal of 74,230 um2); the top's cells start at
+       44.5% of the rows outside the macros and partitions.
+   * - R4
+     - run r37 placement (flow/scripts/check_floorplan.tcl)
+     - The clock muxes stand in the east downlink pair's channel (169.7, 188.8 um) and at the west edge (3.0,
+       120.4 um), none in the strip. The floorplan check on run r37's global placement passes the pin sides, the
+       partition row and strip, the lane pins and the scan chains, and fails its keep-out item: the top's macros
+       carry no placement halo, as on run r36's placement.
