@@ -5,7 +5,9 @@ Thames-FHM is handed to the chip as one hard macro, ``thames_fhm``, which holds 
 ``ru_port`` and twelve SRAM macros. The chip places it, feeds its supplies at bumps above it, routes over it on the
 free part of M7 and on M8 and M9, and times it through its Liberty view or through its netlist and parasitics.
 This document gives what the chip needs for each of these. Every figure comes from the final databases of run r36
-and the views built from them, unless another run is named. The targets that the figures are held to are the
+and the views built from them, unless another run is named. Run r37, which rebuilds both levels, moves core_clk and
+scan_clk to the north edge above the core clock mux and narrows the DU pins' gap for them; its pins are given below,
+and its views replace the other figures once they are built. The targets that the figures are held to are the
 specification's, and the Thames-FHM plan derives the sizes and budgets that are restated here.
 
 Outline and pins
@@ -21,7 +23,7 @@ database.
 Edge     Layer Pins   Span (um)       Ports, in order along the edge
 ======== ===== ====== =============== ===================================================================
 west     M4    35     116.70 to       ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_clk``,
-                      119.96          ``scan_mode``, from the south
+                      119.96          ``scan_mode``, from the south (34 from run r37, without ``scan_clk``)
 west     M4    89     120.06 to       ``apb_*``, ``apb_clk``, ``core_rst_n``, ``apb_presetn``
                       129.85
 north    M5    296    40.57 to        DU streams from the west: for each byte k, the bits 8k to 8k+7 of
@@ -29,7 +31,9 @@ north    M5    296    40.57 to        DU streams from the west: for each byte k,
                                       and ``du_ul_tkeep[k]``; after byte 7 the handshake at 136.00 to 140.60
                                       (``du_dl_tvalid``, ``du_dl_tready``, ``du_dl_tlast``, ``du_dl_tuser``,
                                       ``du_ul_tvalid``, ``du_ul_tready``, ``du_ul_tlast``, ``du_ul_tuser``)
-north    M5    1      249.95          ``core_clk``
+north    M5    2      169.10, 171.12  ``core_clk`` and ``scan_clk`` from run r37, straight above the core clock
+                                      mux; the DU slots then run from 40.0 to 246.0 um with 10 um free
+                                      round the clock pins (run r36: ``core_clk`` at 249.95 um)
 south    M5    133    33.37 to 50.46  lane 0: ``ru_rx_block0``, ``ru_rx_clk0`` at 41.82, ``ru_tx_block0``
 south    M5    133    102.11 to       lane 1: ``ru_rx_block1``, ``ru_rx_clk1`` at 110.56, ``ru_tx_block1``
                       119.20
@@ -126,7 +130,7 @@ ru_rx_clk0-3 390.625 MHz  south      lane N's recovered clock (the period is tim
              (±100 ppm)              partition N only
 ru_tx_clk    390.625 MHz  south      transmit PLL; every partition
 apb_clk      100 MHz      west       APB host; the top only
-scan_clk     100 MHz      west       tester, shift mode only; every register
+scan_clk     100 MHz      north      tester, shift mode only; every register (west edge up to run r36)
 ============ ============ ========== ================================================================
 
 The insertion delay runs from the clock pin to the clock pins of the registers. The table gives the earliest and
