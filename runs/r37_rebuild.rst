@@ -113,3 +113,25 @@ the north edge reaches the partition pins in the 103 ps that would leave.
 
 The shift stage's first try repaired hold at 35 ps of margin and put 27,396 delay cells on the scan paths; it was
 stopped, and the stage keeps 20 ps.
+
+Top: shift stage and routing
+----------------------------
+
+====================== =========== ============ =========== =========== ========== =============================
+Stage                  Setup WNS   Setup TNS    Hold WNS    Cells       SLVT       Note
+====================== =========== ============ =========== =========== ========== =============================
+global placement       -88.9       -969.6       -11.3       95,163      8.7%
+placement              +13.4       0            -11.4       95,165      8.7%
+clock tree             +12.7       0            +11.5       102,495     10.7%
+shift (shift mode)     (5,021.6)   0            -26.0       117,745     9.3%       15,250 delay cells
+global route           -160.8      -13,984.8    -14.3       117,745     9.3%       0 overflow, 24.14% of tracks
+repair on global routes -7.3       -25.6        +15.0       118,226     9.2%
+====================== =========== ============ =========== =========== ========== =============================
+
+The shift stage found 15,835 endpoints under its 20 ps margin in shift mode, where run r36's stage inserted 1,131
+delay cells at 15 ps; what the endpoints are was not broken down. It inserted 15,250 delay cells and stopped at -26.0 ps on ``u_apb_regs.count_ring[695]_reg/SI``, whose net it holds for functional setup, so
+shift-mode hold still misses on the placed top; the stage's next form puts delay cells in front of such scan inputs
+alone (prepared, not run). The global route's setup at SS read -160.8 ps before its repair, the worst path from
+the downlink table into a reader's end register through cells of 220 to 295 ps of slew that the repair then
+sizes. Detailed routing started at 10:14 with 61,023 violations after its first pass and 20,372 after its second
+(45,914 and 12,373 in run r36).
