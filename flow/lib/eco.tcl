@@ -128,8 +128,22 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
           lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
       }
-      set box [$bterm getBBox]
-      lappend groups [get_full_name $port] $loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      # A buffer stands beside its port. A delay cell stands at its loads, since one beside a port on the north
+      # edge drove its scan input on the south edge with 355.7 ps of slew (run r37).
+      if {[string match HB* $cell_name] && [llength $loads] > 0} {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set place [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+      } else {
+        set box [$bterm getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      lappend groups [get_full_name $port] $loads $place
     }
     foreach pin [get_pins -quiet $pattern] {
       lappend groups [get_full_name $pin] [list $pin] [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]

@@ -82,6 +82,30 @@ set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_*]
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# A scan input still under the margin on a held net gets delay cells in front of it alone, which leaves the net's
+# functional loads as they are: in run r37 the repair stopped at -26.0 ps on such an input.
+set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
+unset_dont_use $cell
+set inserted 0
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+                -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {![string match */SI $name]} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set count 0
+  while {[get_property $pin slack_min] < $margin && $count < 4} {
+    set label shift_hold_[regsub -all {\W} $name _]_[incr count]
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $label -net_name ${label}_net
+    incr inserted
+  }
+}
+set_dont_use $cell
+puts "shift: $inserted delay cells in front of scan inputs left under the margin"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -23,6 +23,7 @@ set eco_fixed_cells {
 # r17 decided without, and its setup figures read 95 ps better than the final stage's on the crossbar inputs.
 set eco_annotate_corners 1
 
-# Tree cells whose routed loads see more slew than this at SS, in ps, are enlarged one size. The kit's clock
-# buffers are 1.37 times slower to slew at SS than at TT, so 75 ps at SS is 55 ps at TT against the limit of 60.
-set eco_clock_slew_max 75
+# Tree cells whose routed loads see more slew than this at SS, in ps, are enlarged one size. A cell's own slew is
+# 1.37 times longer at SS than at TT, but a leaf's slew is mostly wire, which the corners share: at 75 ps the stage
+# enlarged 7 cells and sign-off still read 69.6 ps at TT on 21 pins (run r37). The limit is therefore the TT one.
+set eco_clock_slew_max 60

@@ -6,7 +6,9 @@ proc port_names {patterns} {
   return $names
 }
 
-proc place_fixed {pattern x y orient} {
+# Every macro and partition keeps a halo free of cells, 2 um round a bank as the taps keep, and 1 um round a
+# partition, whose strip and channels carry repeaters.
+proc place_fixed {pattern x y orient {halo 2.0}} {
   set matches {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
@@ -20,6 +22,8 @@ proc place_fixed {pattern x y orient} {
   $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
+  set width [ord::microns_to_dbu $halo]
+  odb::dbBox_create $inst $width $width $width $width
 }
 
 # partitions in a row 5.4 um above the south edge (one strap pitch, so their M6 straps meet the top's M8),
@@ -35,7 +39,7 @@ set row_width [expr {4 * $partition_width + 3 * $channel}]
 set partition_x0 [expr {floor(($die_width - $row_width) / 2 / $track + 1e-6) * $track}]
 for {set port 0} {$port < 4} {incr port} {
   set x($port) [expr {$partition_x0 + $port * ($partition_width + $channel)}]
-  place_fixed u_port$port $x($port) $partition_y R0
+  place_fixed u_port$port $x($port) $partition_y R0 1.0
 }
 
 # no logic between the partitions. Nets from one channel to the next could only cross a partition on the
