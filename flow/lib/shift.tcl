@@ -88,13 +88,17 @@ foreach net $held {
 set cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 unset_dont_use $cell
 set inserted 0
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
                 -unique_paths_to_endpoint] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+# the paths are read before any cell goes in, since an insertion leaves them stale
+foreach name $endpoints {
   if {![string match */SI $name]} {
     continue
   }
+  set pin [get_pins $name]
   lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
   set count 0
   while {[get_property $pin slack_min] < $margin && $count < 4} {
