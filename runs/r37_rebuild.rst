@@ -135,3 +135,19 @@ alone (prepared, not run). The global route's setup at SS read -160.8 ps before 
 the downlink table into a reader's end register through cells of 220 to 295 ps of slew that the repair then
 sizes. Detailed routing started at 10:14 with 61,023 violations after its first pass and 20,372 after its second
 (45,914 and 12,373 in run r36).
+
+Changes for the next rebuild
+----------------------------
+
+The following went into the flow after run r37's top was placed, so the next rebuild of both levels carries them
+and run r37's layout does not:
+
+- The shift stage puts delay cells in front of each scan input still under its margin on a net that it holds for
+  functional setup, in front of that input alone. Tried on run r37's clock-tree database: 44 cells, and the stage
+  ends at +15.2 ps of shift-mode hold where it had stopped at -26.0 ps. Its first form read the endpoints' paths
+  after the first insertion had left them stale, and stopped with an assertion in the timer.
+- The partition's ECO puts its delay cells for the scan inputs at their loads rather than beside the ports, and
+  enlarges tree cells above 60 ps of routed slew at SS (the TT limit itself), since leaf slew is mostly wire.
+  Not run yet.
+- The top's macros and partitions get placement halos (2 um round a bank, 1 um round a partition), which the
+  floorplan check asks for. Not run yet.
