@@ -134,7 +134,9 @@ shift-mode hold still misses on the placed top; the stage's next form puts delay
 alone (prepared, not run). The global route's setup at SS read -160.8 ps before its repair, the worst path from
 the downlink table into a reader's end register through cells of 220 to 295 ps of slew that the repair then
 sizes. Detailed routing started at 10:14 with 61,023 violations after its first pass and 20,372 after its second
-(45,914 and 12,373 in run r36).
+(45,914 and 12,373 in run r36), and had 249 left after its twelfth pass at 11:59, when the session ended and
+stopped it. The route stage's global-route database (grouted.odb) is saved, so the stage can start again from it
+(ROUTE_RESUME=1); nothing of the top after global routing was checked.
 
 Changes for the next rebuild
 ----------------------------

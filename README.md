@@ -13,8 +13,9 @@ the hardened partition `ru_port`.
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
 frame formats, registers, concurrent requests), the review table and the integration notes for the chip.
 
-The design is not signed off. The partition's whole sign-off run ends in SIGNOFF OPEN with two misses, and the
-top's layout of run r37 has not yet had its own.
+The design is not signed off. The partition's whole sign-off run ends in SIGNOFF OPEN with two misses. Run r37's
+top has no final layout: its detailed route had 249 violations left after 12 passes when the session that ran it
+ended, and it has had no sign-off run of its own.
 
 ## Targets and results
 
