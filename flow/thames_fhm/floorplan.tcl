@@ -42,6 +42,45 @@ for {set port 0} {$port < 4} {incr port} {
   place_fixed u_port$port $x($port) $partition_y R0 1.0
 }
 
+# A third of the M7 tracks stays free for the chip's own routes: bands of 2.048 um (32 tracks) every 6.144 um over
+# the whole die, which after_power_grid below keeps the top's router out of. The partition's M6 straps meet the
+# top's M8 straps over their whole length, and stacked vias there put an M7 plate of the partition's width under
+# each pair, which crossed every free band and broke the deck's largest M7 width (M7.W.2, 640 nm). Each
+# partition therefore joins M8 through M7 straps of its own, a VDD and a VSS strap of 0.544 um centred between
+# two free bands, so that the vias stand only where M7 is the top's anyway.
+set m7_band_start 0.016
+set m7_band_width 2.048
+set m7_band_pitch 6.144
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_pair_start [expr {$m7_band_start + $m7_band_width + ($m7_band_pitch - $m7_band_width) / 2 \
+                           - $m7_strap_width - $m7_strap_spacing / 2}]
+set instance_grids {}
+for {set port 0} {$port < 4} {incr port} {
+  set offset [expr {fmod($m7_pair_start - $x($port) + 10 * $m7_band_pitch, $m7_band_pitch)}]
+  lappend instance_grids u_port$port [format %.3f $offset]
+}
+proc partition_grids {} {
+  foreach {instance offset} $::instance_grids {
+    set grid partition_$instance
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $instance -halo {0 0 0 0}
+    add_pdn_stripe -grid $grid -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
+      -pitch $::m7_band_pitch -offset $offset
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch 0.078
+  }
+}
+# The shared power grid script sets the voltage domain, which drops any grid defined before it, and then runs
+# pdngen once; a second pdngen over the built grid did not end in 15 minutes. So the partitions' grids are
+# defined in the one call, through a wrapper that restores the command before it runs.
+rename pdngen pdngen_with_partitions
+proc pdngen {args} {
+  partition_grids
+  rename pdngen {}
+  rename pdngen_with_partitions pdngen
+  pdngen {*}$args
+}
+
 # no logic between the partitions. Nets from one channel to the next could only cross a partition on the
 # vertical M7, and a global route put 4,979 overflows over the partitions. The blockages are soft, since
 # repeaters on the nets along a channel have nowhere else to go.
@@ -162,16 +201,16 @@ set middle [expr {$x(1) + $partition_width}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle + 4}] [expr {$middle + $channel - 4}]] \
   -pin_names [port_names ru_tx_clk]
 
-# A third of the M7 tracks stays free for the chip's own routes: obstructions 2.048 um wide (32 tracks)
-# every 6.144 um over the whole die, made after the power grid so that its via stacks to M8 are unaffected.
+# The free M7 bands are obstructions of the whole die height, made after the power grid so that its via stacks to
+# M8 are unaffected.
 proc after_power_grid {} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer M7]
   set die [$block getDieArea]
-  set width [ord::microns_to_dbu 2.048]
-  set pitch [ord::microns_to_dbu 6.144]
+  set width [ord::microns_to_dbu $::m7_band_width]
+  set pitch [ord::microns_to_dbu $::m7_band_pitch]
   set count 0
-  for {set x [expr {[$die xMin] + [ord::microns_to_dbu 0.016]}]} {$x + $width <= [$die xMax]} {incr x $pitch} {
+  for {set x [expr {[$die xMin] + [ord::microns_to_dbu $::m7_band_start]}]} {$x + $width <= [$die xMax]} {incr x $pitch} {
     odb::dbObstruction_create $block $layer $x [$die yMin] [expr {$x + $width}] [$die yMax]
     incr count
   }

@@ -15,15 +15,16 @@ set place_density 0.62
 set max_routing_layer M7
 set pin_layers {M4 M5}
 
-# power grid: layer, width, spacing, pitch, offset. M8 covers the partition's M6 straps, so over a
-# partition placed 5.4 um above the core's edge the two meet in stacked vias through M7. The top's own M5
-# straps join M8 directly, which keeps M6 and M7 free for signals outside the partitions.
+# power grid: layer, width, spacing, pitch, offset. M8 covers the partition's M6 straps, and over a
+# partition placed 5.4 um above the core's edge the two meet through M7 straps of the partition's own grid (the
+# top's floorplan). The top's own M5 straps join M8 directly, which keeps M6 and M7 free for signals outside the
+# partitions.
 # Fed at the bumps, run r35's layout dropped 21.7 mV on VSS, a quarter of the grid's loss in M8 (0.288 um) and a
 # fifth in M9 (1.6 um every 10.8 um). M8 grows to 0.49 um, the widest that keeps the 0.096 um gap over the
 # partition's straps within the layer's spacing table, each net's strap reaching out on its own side. M9 straps
 # come every 5.4 um, 1.0 um apart, the spacing that the table asks between straps this wide.
 set straps {
-  M5 0.12  0.072 5.4  0.3
+  M5 0.12  0.072 6.144 4.224
   M8 0.49  0.096 5.4  0.311
   M9 1.6   1.0   5.4  2.0
 }
@@ -35,7 +36,6 @@ set strap_connects {
 set grid_pin_layer M9
 set macro_grids {
   {fakeram_256x128 fakeram_256x64} {2 2 2 2} {M4 M5 {}}
-  {ru_port} {0 0 0 0} {M6 M8 0.078}
 }
 
 # scan chains: three on core_clk and one on apb_clk; the partitions' chains pass through
