@@ -107,6 +107,84 @@ if {$eco_resize eq {} && $eco_fixed_cells eq {} && [sta::worst_slack -max] >= 0 
     puts "eco: $enlarged tree cells over $eco_clock_slew_max ps of slew at their loads enlarged one size"
   }
 
+  # Leaves whose routed loads still see more slew than eco_clock_split_slew at SS are split: a second buffer of the
+  # same size, driven from the same net, takes the half of the registers on the far side of the median along the
+  # leaf's longer side. In run r38 the FIFO rows' leaves behind their clock gates, 22 to 28 registers over up to
+  # 28.6 x 24.6 um, kept 75.1 ps at SS (70.5 ps at TT) with the BUFx10 that the ECO had made of them, and a
+  # larger driver alone took them only to 68.1 ps at TT: the slew there is mostly the leaf's wire.
+  proc load_centre {group} {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+  }
+  if {[info exists eco_clock_split_slew]} {
+    set block [ord::get_db_block]
+    set split 0
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend leaves $inst
+      }
+    }
+    foreach inst $leaves {
+      set output [$inst findITerm Y]
+      set loads {}
+      set slew 0.0
+      set leaf 1
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[string match clkbuf_* [$load getName]] || [string match ICG* [[$load getMaster] getName]]} {
+          set leaf 0
+          break
+        }
+        set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        lassign [$load getLocation] x y
+        lappend loads [list $iterm $x $y]
+      }
+      if {!$leaf || $slew <= $eco_clock_split_slew || [llength $loads] < 4} {
+        continue
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $loads]
+      set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+      # the far half is the one whose centre lies further from the buffer
+      lassign [$inst getLocation] bx by
+      set near [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+      lassign [load_centre $near] nx ny
+      lassign [load_centre $far] fx fy
+      if {abs($nx - $bx) + abs($ny - $by) > abs($fx - $bx) + abs($fy - $by)} {
+        set far $near
+        lassign [list $nx $ny] fx fy
+      }
+      set name [$inst getName]_split
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      $clone setLocation $fx $fy
+      $clone setPlacementStatus PLACED
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm Y] connect $net
+      foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr split
+    }
+    puts "eco: $split clock leaves over $eco_clock_split_slew ps of slew at their loads split in two"
+  }
+
   # setup on global-route parasitics, where extraction finds a miss
   if {[sta::worst_slack -max] < $eco_setup_margin} {
     global_route -congestion_iterations 50

@@ -27,3 +27,7 @@ set eco_annotate_corners 1
 # 1.37 times longer at SS than at TT, but a leaf's slew is mostly wire, which the corners share: at 75 ps the stage
 # enlarged 7 cells and sign-off still read 69.6 ps at TT on 21 pins (run r37). The limit is therefore the TT one.
 set eco_clock_slew_max 60
+
+# Leaves still over this slew at SS, in ps, after the enlargement above, are split in two; a leaf's slew is mostly
+# its wire (runs/r38_rebuild.rst).
+set eco_clock_split_slew 55
