@@ -47,6 +47,9 @@ PORT_SPEF ?= $(BUILD)/ru_port/final.spef
 TOP_DB ?= $(BUILD)/thames_fhm/final.odb
 PORT_DB ?= $(BUILD)/ru_port/final.odb
 BENCH_LOGS ?= build/signoff/thames_fhm/bench
+# the top's drc markers, which the SRAM check places against the kit's SRAM abstracts
+TOP_DRC_MARKERS ?= build/signoff/thames_fhm/drc/violations.txt
+SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 $(FLAT_DIR)/%.figures: $(TOP_NETLIST) $(PORT_NETLIST) $(TOP_SPEF) $(PORT_SPEF) $(SDC_thames_fhm) \
     flow/ru_port/setup.tcl flow/thames_fhm/setup.tcl flow/scripts/flat_sta.tcl
@@ -67,6 +70,7 @@ project-checks:
 	python3 flow/scripts/scan_shift.py $(PORT_NETLIST) || status=1; \
 	python3 flow/scripts/scan_shift.py $(TOP_NETLIST) $(PORT_NETLIST) || status=1; \
 	python3 flow/scripts/reset_xcheck.py || status=1; \
+	python3 flow/scripts/sram_pin_markers.py $(TOP_DRC_MARKERS) $(BUILD)/thames_fhm/final.def $(SRAM_LEFS) || status=1; \
 	exit $$status
 
 # flow through global placement of the partition
