@@ -11,9 +11,12 @@ set setup_margin 10
 
 # Shift-mode hold at FF fell 24 ps from the shift stage to the final layout in run r36 (+12.8 to -11.4 ps), on a
 # path from a partition whose scan_clk pin was reached 250 ps before the top's registers, which the balanced trunk
-# now removes. At 35 ps the repair put 27,396 delay cells on the scan paths (a first try of run r37), against
-# 1,131 at 15 ps in run r36, so it keeps 20.
-set shift_hold_margin 20
+# removes from run r37. At 35 ps the repair put 27,396 delay cells on the scan paths (a first try of run r37), and
+# at 20 ps 15,250 in run r37 and 15,002 in run r38, whose detailed routes still held 249 and 345 violations after
+# 12 and 13 passes of about 100 minutes. On run r38's clock-tree database 15 ps takes 374 cells and leaves +14.9 ps
+# at the stage (257 endpoints under the margin), as run r36's 1,131 cells at 15 ps did before a detailed route of
+# 88 minutes.
+set shift_hold_margin 15
 
 # The top builds its own trees, as the partition does. The tree builder put the clock gates, SRAMs and
 # partitions on one tree and the registers on another, and balanced the two with delay buffers, which left
