@@ -293,18 +293,23 @@ is an estimate.
        about 336 to 413 ps: over 350 ps, since the partitions' own scan path is about 57 ps longer than the plan's
        190 ps (runs/r37_rebuild.rst).
    * - R2
-     - clock-tree stage of run r37 (flow/scripts/clock_stage.tcl, SS with the late derate)
-     - core_clk reaches the top's registers and SRAMs at 297.1 to 367.4 ps and the partition pins at 168.1 ps,
-       which puts the partitions' registers at about 317 to 375 ps, within 100 ps of the top's; the top's latest
-       registers miss 350 ps by 17 ps. scan_clk reaches the top's registers at 289.1 to 359.4 ps. The flat figures
-       of the final layout are the cover of record and are not made yet.
+     - clock-tree stage of runs r37 and r38 (flow/scripts/clock_stage.tcl, SS with the late derate)
+     - In run r37 core_clk reached the top's registers and SRAMs at 297.1 to 367.4 ps and the partition pins at
+       168.1 ps, which puts the partitions' registers at about 317 to 375 ps, within 100 ps of the top's. In run
+       r38, with halos round the macros, it reaches the top's registers at 289.7 to 357.6 ps, the SRAMs at 306.0 to
+       344.0 ps and the partition pins at 167.9 to 168.2 ps: the latest top register misses 350 ps by 7.6 ps.
+       scan_clk reaches the top's registers at 281.7 to 349.6 ps (run r37: 289.1 to 359.4 ps) and the partition
+       pins at 166.2 to 166.6 ps. The flat figures of a final layout are the cover of record and are not made
+       yet (runs/r38_rebuild.rst).
    * - R3
      - run r37 floorplan and goals
      - The die is 289.98 x 255.96 um (74,223.3 um2 against the goal of 74,230 um2); the top's cells start at
        44.5% of the rows outside the macros and partitions.
    * - R4
-     - run r37 placement (flow/scripts/check_floorplan.tcl)
+     - runs r37 and r38 placement (flow/scripts/check_floorplan.tcl)
      - The clock muxes stand in the east downlink pair's channel (169.7, 188.8 um) and at the west edge (3.0,
-       120.4 um), none in the strip. The floorplan check on run r37's global placement passes the pin sides, the
-       partition row and strip, the lane pins and the scan chains, and fails its keep-out item: the top's macros
-       carry no placement halo, as on run r36's placement.
+       120.4 um), none in the strip. The floorplan check on run r37's global placement passed the pin sides, the
+       partition row and strip, the lane pins and the scan chains, and failed its keep-out item, since the top's
+       macros carried no placement halo. Run r38 gives the SRAMs halos of 2 um and the partitions 1 um: on its
+       detailed placement the check passes all nine items, keep-outs with no cell inside a halo; its global
+       placement, before legalization, still has 483 cells inside them.

@@ -83,3 +83,11 @@ r37,thames_fhm,cts,12.7,0.0,11.5,,,17203.4,102495,47.7,six stages below the core
 r37,thames_fhm,shift,5021.6,0.0,-26.0,,,18092.8,117745,50.1,shift-mode hold at FF repaired at 20 ps margin: 15,250 delay cells; -26.0 ps left where the nets are held for functional setup
 r37,thames_fhm,groute,-160.8,-13984.8,-14.3,0,,18092.8,117745,50.1,24.14% of tracks
 r37,thames_fhm,grepair,-7.3,-25.6,15.0,,,18146.0,118226,50.3,setup margin 20 ps; test nets repaired with case analysis lifted
+r38,ru_port,eco,20.7,0.0,8.2,,0,6187.2,22142,100.0,rerun from the ECO: 19 tree cells enlarged one size above 60 ps at SS; scan-input delay cells at their loads; 109 hold delay cells
+r38,ru_port,final,3.7,0.0,9.5,,0,6187.2,22142,100.0,whole sign-off run: 25 checks pass; electrical passes (its pending row goes); clock pin slew at TT 70.5 ps on 15 pins open
+r38,thames_fhm,gplace,-6.5,-10.0,-9.8,,,16112.0,95043,44.6,placement halos of 2 um round the SRAMs and 1 um round the partitions
+r38,thames_fhm,place,16.5,0.0,-9.8,,,16112.1,95044,44.6,
+r38,thames_fhm,cts,11.6,0.0,12.0,,,17167.3,102130,47.6,core_clk 289.7 to 357.6 ps at top registers and SRAMs 306.0 to 344.0 (placement parasitics); scan_clk 281.7 to 349.6 ps
+r38,thames_fhm,shift,5020.7,0.0,12.7,,,18044.6,117172,50.0,15002 hold cells at 20 ps margin and 40 delay cells in front of held scan inputs
+r38,thames_fhm,groute,-158.7,-6101.6,-10.2,0,,18044.6,117172,50.0,23.48% of tracks; partitions joined to M8 through their own M7 straps
+r38,thames_fhm,grepair,-6.3,-9.1,13.8,,,18086.7,117632,50.1,

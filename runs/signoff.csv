@@ -16,3 +16,8 @@ ru_port,setup_slack_ns,0.009811
 ru_port,synth_cells,21353
 ru_port,timed_endpoints,22618
 ru_port,wire_length_um,131585
+thames_fhm,bench_dl_latency_cycles,11
+thames_fhm,bench_dl_words_per_cycle,1
+thames_fhm,bench_ul_prb_cycles,6
+thames_fhm,bench_ul_window_ns,1050
+thames_fhm,synth_cells,96248
