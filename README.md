@@ -66,9 +66,10 @@ the partition's muxes pass in each mode. The stream fault that had inflated drc 
 
 Open, each in signoff/pending: the partition's clock pin slew at TT (fix landed, not yet in a full rebuild); the
 top's clock insertion (core_clk up to 357.6 ps, the partitions' scan_clk registers up to about 413 ps, against
-350 ps); the SRAM abstracts' own M4 spacing, which the top's drc reads (a 'tool:' row, with
-flow/scripts/sram_pin_markers.py standing in); the hand-off views' earliest-output tables and clock-tree arcs; and
-every check of run r38's top that needs its final layout.
+350 ps); the top's drc, which on run r36's restreamed layout failed M7.W.2 (fixed in run r38's power grid) and
+M4.S.2 on the kit's SRAM abstracts' own pins, where flow/scripts/sram_pin_markers.py places every marker; the
+hand-off views' earliest-output tables and clock-tree arcs; and every check of run r38's top that needs its final
+layout.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
 they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
