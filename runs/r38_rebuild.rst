@@ -132,8 +132,10 @@ The latest core_clk register still misses 350 ps, by 7.6 ps. scan_clk now meets 
 the partitions' own scan paths (170 to 247 ps from their views) still put their registers over it.
 
 The detailed route started at 14:37. Its violations fell from 19,874 after the first pass to 754 after the
-eleventh and 500 after the twelfth, with each late pass taking about ten minutes; run r37 stood at 249 after its
-twelfth. The delay cells of the shift stage (15,002 here, 1,131 at 15 ps of margin in run r36, whose detailed
+eleventh, 500 after the twelfth (run r37 stood at 249 after its twelfth), 149 after the sixteenth and 51 after the
+twentieth, each late pass taking five to ten minutes, and then stayed at 23 from the thirtieth pass on (17:40) to
+the thirty-sixth (17:55). Its database is not saved until the route ends (64 passes at most), so the stage's
+violations by place, the extraction and everything after it are not read in this record. The delay cells of the shift stage (15,002 here, 1,131 at 15 ps of margin in run r36, whose detailed
 route took 88 minutes) are the main difference in cell count from run r36, and they gather at the scan inputs.
 
 Shift-stage margin

@@ -15,8 +15,9 @@ frame formats, registers, concurrent requests), the review table and the integra
 
 The design is not signed off. The partition's whole sign-off run (run r38) passes every check but its clock pin
 slew at TT, which a leaf split in the ECO fixes in a trial on the same routed partition and which lands for the
-next rebuild. Run r38's top reached detailed routing with no overflow and setup and hold nearly met; it has no
-sign-off run on its final layout yet (status below).
+next rebuild. Run r38's top reached detailed routing with no overflow and setup and hold nearly met; the detailed
+route stood at 23 violations after 36 passes, so it has no final layout and no sign-off run on one yet (status
+below).
 
 ## Targets and results
 
