@@ -91,3 +91,5 @@ r38,thames_fhm,cts,11.6,0.0,12.0,,,17167.3,102130,47.6,core_clk 289.7 to 357.6 p
 r38,thames_fhm,shift,5020.7,0.0,12.7,,,18044.6,117172,50.0,15002 hold cells at 20 ps margin and 40 delay cells in front of held scan inputs
 r38,thames_fhm,groute,-158.7,-6101.6,-10.2,0,,18044.6,117172,50.0,23.48% of tracks; partitions joined to M8 through their own M7 straps
 r38,thames_fhm,grepair,-6.3,-9.1,13.8,,,18086.7,117632,50.1,
+r39,ru_port,eco,20.9,0.0,7.9,,0,6187.2,22194,100.0,rerun from the ECO with the leaf split: 19 tree cells enlarged one size above 60 ps at SS; 16 leaves over 55 ps split in two; 28 cells in front of named pins and ports; 145 hold delay cells
+r39,ru_port,final,9.6,0.0,7.9,,0,6187.2,22194,100.0,whole sign-off run --record: SIGNOFF PASS (27 checks pass); clock pin slew at TT 47.0 ps; the clocks pending row goes
