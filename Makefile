@@ -175,7 +175,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS = $(foreach ext,.gds .lef .v _pg.v .spef,$(HANDOFF)/$(1)/$(1)$(ext)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner)_early.lib \
+    $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 # wall time and peak memory of every step
 MEASURED = /usr/bin/time -a -o $(HANDOFF)/log/steps.txt -f "%e s %M kB $(1)"
@@ -204,18 +205,27 @@ define handoff_constraints
 	done
 endef
 
-# The partition's LEF and Liberty are its views, which the top was built with.
-$(eval $(call stamp,handoff,ru_port,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/ru_port/setup.tcl \
+# The partition's LEF and Liberty are its views, which the top was built with. Its early views, whose
+# register-to-output arcs carry the earliest arrival for a chip's min analysis, are written here one corner a
+# session from the model that its views come from.
+$(eval $(call stamp,handoff,ru_port,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/lib/handoff_timing.tcl \
+  flow/ru_port/setup.tcl \
   $(SDC_ru_port) $(PARTITION_VIEWS) $(BUILD)/ru_port/views/ru_port_typical.lib $(BUILD)/ru_port/final.odb \
   $(BUILD)/ru_port/final.v $(BUILD)/ru_port/final_pg.v $(BUILD)/ru_port/final.spef $(BUILD)/ru_port/final.gds))
 $(call HANDOFF_VIEWS,ru_port) &: $(HANDOFF)/ru_port.hash
 	$(call handoff_copies,ru_port)
 	cp $(BUILD)/ru_port/views/ru_port.lef $(HANDOFF)/ru_port/ru_port.lef
 	for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/ru_port/views/ru_port_$$corner.lib $(HANDOFF)/ru_port/; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call HANDOFF_SESSION,ru_port) HANDOFF_STEP=early VIEW_CORNER=$$corner \
+	    $(call MEASURED,ru_port early $$corner) $(OPENROAD) flow/lib/handoff.tcl \
+	    2>&1 | tee $(HANDOFF)/log/ru_port_$${corner}_early.lib.log > /dev/null || exit 1; \
+	done
 	$(call handoff_constraints,ru_port)
 
-# the top's abstract, its Liberty one session a corner, and its constraints
+# the top's abstract, its Liberty and early Liberty one session a corner, and its constraints
 $(eval $(call stamp,handoff,thames_fhm,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/lib/handoff_lef.tcl \
+  flow/lib/handoff_timing.tcl \
   flow/thames_fhm/setup.tcl $(SDC_thames_fhm) $(VIEWS_thames_fhm) $(BLOCK_VIEWS)/ru_port_typical.lib \
   $(BUILD)/thames_fhm/final.odb $(BUILD)/thames_fhm/final.v $(BUILD)/thames_fhm/final_pg.v $(BUILD)/thames_fhm/final.spef \
   $(BUILD)/thames_fhm/final.gds))

@@ -5,33 +5,57 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 
 if {$::env(HANDOFF_STEP) eq "liberty"} {
+  source flow/lib/handoff_timing.tcl
 
   # The timing model is written as the partition's views are: without input drivers, since the model would
   # count the clock port's driver into every arc, and with scan_mode, scan_en and the scan inputs free, so that
   # the model carries the checks of both modes. A level whose constraints have no views mode of their own gets
-  # the same by dropping its set_driving_cell and its case analysis on the test controls here.
-  rename ::set_driving_cell ::handoff_set_driving_cell
-  set dropped 0
-  proc ::set_driving_cell {args} {
-    incr ::dropped
-  }
-  set code [catch {read_constraints $::env(SDC_FILE)} result]
-  rename ::set_driving_cell {}
-  rename ::handoff_set_driving_cell ::set_driving_cell
-  if {$code} {
-    error $result
-  }
+  # the same by dropping its set_driving_cell and its case analysis on the test controls here. Port delays,
+  # loads and derates are dropped too: the model sets them aside, and the figures below need its reference.
+  read_constraints_without $::env(SDC_FILE) {set_driving_cell set_input_delay set_output_delay set_load set_timing_derate}
   set test_ports [get_ports -quiet {scan_mode scan_en scan_in*}]
   unset_case_analysis $test_ports
-  puts "handoff: $dropped set_driving_cell commands dropped, case analysis lifted from [llength $test_ports] test ports"
+  puts "handoff: case analysis lifted from [llength $test_ports] test ports"
 
   # Parasitics after the constraints: read before them, the ports' 4 fF load stayed in the model's output arcs
   # (40 ps at an output that a hold buffer drives), although the model sets port loads aside.
   read_spef $::env(SPEF)
   report_parasitic_annotation
 
-  write_timing_model -library_name ${design}_$corner -cell_name $design $output_dir/${design}_$corner.lib.new
-  file rename -force $output_dir/${design}_$corner.lib.new $output_dir/${design}_$corner.lib
+  file mkdir $build
+  set model $build/${design}_$corner.model.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $model
+  set liberty $output_dir/${design}_$corner.lib
+  write_clock_tree_paths $model $liberty [clock_insertion $blocks $corner]
+  write_early_view $liberty $output_dir/${design}_${corner}_early.lib ${design}_${corner}_early
+
+} elseif {$::env(HANDOFF_STEP) eq "early"} {
+  source flow/lib/handoff_timing.tcl
+
+  # The partition's Liberty is a copy of its views, so its early view is written here from the model that its
+  # views are written from (flow/lib/views.tcl), with only the commands that the model sets aside dropped.
+  read_constraints_without $::env(SDC_FILE) {set_input_delay set_output_delay set_load set_timing_derate}
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  read_spef $::env(SPEF)
+  report_parasitic_annotation
+
+  file mkdir $build
+  set model $build/${design}_$corner.model.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $model
+  # the model lists its arcs in no fixed order, so it is compared with the views table by table
+  set liberty $output_dir/${design}_$corner.lib
+  set tables [model_tables $model]
+  set view_tables [model_tables $liberty]
+  set differ [llength [lmap key [lsort -unique [concat [dict keys $tables] [dict keys $view_tables]]] {
+    if {[dict exists $tables $key] && [dict exists $view_tables $key] && [dict get $tables $key] eq [dict get $view_tables $key]} continue
+    set key
+  }]]
+  if {$differ} {
+    error "handoff: the model of $::env(DATABASE) differs from $liberty in $differ tables, so that view comes from another database"
+  }
+  puts "handoff: the model of $::env(DATABASE) repeats the [dict size $tables] tables of $liberty"
+  write_early_view $liberty $output_dir/${design}_${corner}_early.lib ${design}_${corner}_early
 
 } else {
 

@@ -104,6 +104,33 @@ def clock_tree_paths(path):
     return found
 
 
+def outside_output_tables(path, early_path):
+    # line numbers where the early view departs from the view other than in its name, its comment and the delay
+    # tables of its register-to-output arcs
+    lines = Path(path).read_text().splitlines()
+    early = Path(early_path).read_text().splitlines()
+    if len(lines) != len(early):
+        return [min(len(lines), len(early)) + 1]
+    apart = []
+    kind = table = None
+    for number, (line, other) in enumerate(zip(lines, early), 1):
+        found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
+        if found:
+            kind = found.group(1)
+        found = re.match(r"\s*(\w+)\(\w+\)\s*\{", line)
+        if found:
+            table = found.group(1)
+        if line == other:
+            continue
+        if re.match(r"\s*(library\s*\(|comment\s*:)", line):
+            continue
+        if (kind in ("rising_edge", "falling_edge") and table in ("cell_rise", "cell_fall")
+                and re.match(r'\s*values\("', line) and re.match(r'\s*values\("', other)):
+            continue
+        apart.append(number)
+    return apart
+
+
 def compare_pins(level, reference_name, reference, other_name, other):
     missing = sorted(set(reference) - set(other))
     extra = sorted(set(other) - set(reference))
@@ -194,6 +221,15 @@ for level in args.levels:
             print(f"info {level}: Liberty {corner} lists the supply ports {', '.join(listed)} as {liberty[listed[0]]} pins")
         compare_pins(level, "netlist", signal_ports, f"Liberty {corner}",
                      {name: direction for name, direction in liberty.items() if name not in supply_ports})
+        early = liberty_pins(folder / f"{level}_{corner}_early.lib", level)
+        compare_pins(level, "netlist", signal_ports, f"early Liberty {corner}",
+                     {name: direction for name, direction in early.items() if name not in supply_ports})
+        apart = outside_output_tables(folder / f"{level}_{corner}.lib", folder / f"{level}_{corner}_early.lib")
+        if apart:
+            fail(f"{level}: early Liberty {corner} differs from Liberty {corner} outside the register-to-output "
+                 f"delay tables in {len(apart)} lines, first at line {apart[0]}")
+        else:
+            passed(f"{level}: early Liberty {corner} equals Liberty {corner} outside the register-to-output delay tables")
 
     # the abstract read back, and the layout's outline
     abstract = log_dir / f"{level}_abstract.figures"
@@ -294,8 +330,26 @@ for level in args.levels:
         compare_figures(f"{level} {corner} register to output, latest", latest,
                         {key: value for key, value in view["output"].items() if key[4] == "max"})
         earliest = {key: value for key, value in reference["output"].items() if key[4] == "min"}
-        compare_figures(f"{level} {corner} register to output, earliest", earliest,
-                        {key: value for key, value in view["output"].items() if key[4] == "min"})
+
+        # The view alone times every register-to-output arc at the latest arrival, so its earliest figures are
+        # shown and not judged; the early view, read for min analysis, must repeat the netlist's.
+        alone = [view["output"][key] - value for key, value in earliest.items() if key in view["output"]]
+        if alone:
+            print(f"info {level} {corner}: register to output, earliest, with the Liberty view alone: "
+                  f"up to {max(alone, key=abs):+.2f} ps from the netlist")
+        early_figures = log_dir / f"{level}_{corner}_early.figures"
+        env = dict(env, VIEW_LIBERTY_EARLY=str(folder / f"{level}_{corner}_early.lib"), VIEW_FIGURES=str(early_figures))
+        if not run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "flow/scripts/view_timing.tcl"],
+                   log_dir / f"{level}_{corner}_early.log", env):
+            fail(f"{level} {corner}: the early view read for min analysis does not link or time "
+                 f"(see {log_dir}/{level}_{corner}_early.log)")
+        else:
+            passed(f"{level} {corner}: the early view links for min analysis beside the Liberty view for max analysis")
+            early = read_figures(early_figures)
+            compare_figures(f"{level} {corner} input to register, early view for min analysis", reference["input"],
+                            early["input"])
+            compare_figures(f"{level} {corner} register to output, earliest, early view for min analysis", earliest,
+                            {key: value for key, value in early["output"].items() if key[4] == "min"})
 
         # insertion delay at the level's sinks, a block's own insertion added at its clock pins
         inner = {}
@@ -316,6 +370,8 @@ for level in args.levels:
             measured[key] = pick(measured.get(key, value), value)
         stated = clock_tree_paths(folder / f"{level}_{corner}.lib")
         compare_figures(f"{level} {corner} clock insertion (clock tree paths)", measured, stated)
+        stated = clock_tree_paths(folder / f"{level}_{corner}_early.lib")
+        compare_figures(f"{level} {corner} clock insertion (clock tree paths), early view", measured, stated)
 
 print(f"tolerance {TOLERANCE_PS} ps on every timing figure")
 if failures:

@@ -14,8 +14,25 @@ foreach vt {L R SL} {
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
 }
-foreach library $::env(VIEW_LIBERTY) {
-  read_liberty $library
+# a level's early views, where given, serve min analysis and its own views max analysis, as a chip reads them
+if {[info exists ::env(VIEW_LIBERTY_EARLY)]} {
+  foreach library $::env(VIEW_LIBERTY) {
+    read_liberty -max $library
+  }
+  # a port that the two views do not share is timed from the late view alone, with a warning only
+  sta::redirect_string_begin
+  foreach library $::env(VIEW_LIBERTY_EARLY) {
+    read_liberty -min $library
+  }
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp -line {^(Warning|Error)} $messages]} {
+    error "view_timing: the early views do not match the views: $::env(VIEW_LIBERTY_EARLY)"
+  }
+} else {
+  foreach library $::env(VIEW_LIBERTY) {
+    read_liberty $library
+  }
 }
 
 # a link that leaves a cell or a pin unresolved is a failure, not a warning
