@@ -223,9 +223,10 @@ $(call HANDOFF_VIEWS,ru_port) &: $(HANDOFF)/ru_port.hash
 	done
 	$(call handoff_constraints,ru_port)
 
-# the top's abstract, its Liberty and early Liberty one session a corner, and its constraints
+# the top's abstract, its Liberty and early Liberty one session a corner, and its constraints. The partition's
+# early views serve the top's min analysis.
 $(eval $(call stamp,handoff,thames_fhm,flow/lib/open.tcl flow/lib/check.tcl flow/lib/handoff.tcl flow/lib/handoff_lef.tcl \
-  flow/lib/handoff_timing.tcl \
+  flow/lib/handoff_timing.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ru_port/ru_port_$(corner)_early.lib) \
   flow/thames_fhm/setup.tcl $(SDC_thames_fhm) $(VIEWS_thames_fhm) $(BLOCK_VIEWS)/ru_port_typical.lib \
   $(BUILD)/thames_fhm/final.odb $(BUILD)/thames_fhm/final.v $(BUILD)/thames_fhm/final_pg.v $(BUILD)/thames_fhm/final.spef \
   $(BUILD)/thames_fhm/final.gds))
@@ -234,7 +235,7 @@ $(call HANDOFF_VIEWS,thames_fhm) $(HANDOFF)/thames_fhm/thames_fhm_pins.csv &: $(
 	$(call HANDOFF_SESSION,thames_fhm) VIEW_CORNER=slow $(call MEASURED,thames_fhm lef) $(OPENROAD) flow/lib/handoff_lef.tcl \
 	  2>&1 | tee $(HANDOFF)/log/thames_fhm.lef.log > /dev/null
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call HANDOFF_SESSION,thames_fhm) HANDOFF_STEP=liberty VIEW_CORNER=$$corner \
+	  $(call HANDOFF_SESSION,thames_fhm) HANDOFF_STEP=liberty VIEW_CORNER=$$corner BLOCK_EARLY_VIEWS=$(HANDOFF) \
 	    $(call MEASURED,thames_fhm liberty $$corner) $(OPENROAD) flow/lib/handoff.tcl \
 	    2>&1 | tee $(HANDOFF)/log/thames_fhm_$$corner.lib.log > /dev/null || exit 1; \
 	done

@@ -152,11 +152,11 @@ scan_clk     SRAMs (estimate)       387.4 to 434.6 319.1 to 357.8 282.1 to 318.8
 scan_clk     partition registers    249.6 to 409.3 199.1 to 329.2 172.7 to 288.8
 ============ ====================== ============== ============== ==============
 
-The core's Liberty views state this insertion in their clock tree path arcs. The partition's arcs agree with its
-netlist. The top's do not: the timer counts a partition's clock pin as the end of the tree without the
-partition's own insertion, so at the slow corner the view gives ``core_clk`` an earliest insertion of 311.9 ps and
-a latest of 216.7 ps, and the lane clocks about 0.1 ps. A chip that balances the core's clock pins against its own
-logic must take the table above.
+The core's Liberty views state this insertion in their clock tree path arcs. The timer's model ends a tree at a
+partition's clock pin and leaves out the partition's own insertion (at the slow corner it gave ``core_clk`` a
+latest insertion of 216.7 ps and the lane clocks about 0.1 ps), so the hand-off step writes the top's clock tree
+paths again from the same session, to every sink of the top with each partition's own clock tree path added at
+its clock pins. Both levels' arcs then give the figures of the table above.
 
 The core's constraints carry the whole allowance for clock uncertainty on each clock (setup 30 ps on
 ``core_clk``, 75 ps on the port clocks, 300 ps on ``apb_clk`` and ``scan_clk``, and 8 ps hold on every clock).
@@ -249,8 +249,9 @@ File                            Content                                         
 =============================== ================================================ ================ ==============
 LEVEL.gds                       layout, a copy of the final stage's GDS          224.8 MB         33.7 MB
 LEVEL.lef                       abstract: outline, pins, obstructions, supplies  0.32 MB          1.19 MB
-LEVEL_CORNER.lib                timing model of each corner (slow, typical,      1.5 MB each      0.68 MB each
+LEVEL_CORNER.lib                timing model of each corner (slow, typical,      1.1 MB each      0.68 MB each
                                 fast)
+LEVEL_CORNER_early.lib          early view of each corner, for min analysis      1.1 MB each      0.68 MB each
 LEVEL.v, LEVEL_pg.v             netlist, without and with supply connections     13.8, 17.7 MB    2.8, 3.5 MB
 LEVEL.spef, LEVEL_CORNER.spef   parasitics, one extraction linked to each corner 231.8 MB         37.1 MB
 LEVEL_func.sdc, LEVEL_shift.sdc constraints of each mode                         0.34, 0.44 MB    0.20, 0.20 MB
@@ -262,11 +263,17 @@ The sizes are those of run r36.
 The partition's LEF and Liberty are its own views, which the top was built with. Its LEF gives its shapes as they
 are, so that the top reaches its pins. The top's LEF is written from its database for the chip as this document
 describes. The Liberty of each corner is written in a session of that corner alone, without input drivers, with
-the test controls free, so that it carries the checks of both modes, and with derates and port loads set aside. It
-gives one clock-to-output table, the latest. At the top the earliest arrival at a DU output lies up to 28.0 ps
-before that table's figure at the slow corner and 15.5 ps before it at the fast corner (30.2 ps at ``scan_out[1]``
-in shift mode), so a chip that checks hold at its registers behind the core's outputs must time them from the
-netlist or allow that much. The kit has one set of extraction rules, which sign-off also reads at every corner, so
+the test controls free, so that it carries the checks of both modes, and with derates and port loads set aside.
+
+The timer builds every clock-to-output arc of the model from the latest arrival alone, so the model is
+optimistic for hold at the chip's registers behind the core's outputs. Each corner therefore has an early view,
+``LEVEL_CORNER_early.lib``, with the same cell, pins and checks, whose clock-to-output delay tables are moved by
+the earliest less the latest arrival of their output edge and clock edge, measured in the session that writes the
+model and at the model's own reference. The chip reads it for min analysis beside the view for max analysis, for
+example ``read_liberty -max thames_fhm_slow.lib`` and ``read_liberty -min thames_fhm_slow_early.lib`` in OpenSTA,
+or as the early library set. The partition's early views are written in the hand-off step from its final
+database, and the top reads them for min analysis, so that an output behind a partition also gets its earliest
+arrival. The kit has one set of extraction rules, which sign-off also reads at every corner, so
 the parasitics of every corner are the final stage's one extraction. The SDC of each mode holds the constraints
 with which the level was signed off, with clocks propagated and each port budget referred to the register nearest
 the mean arrival, read with the level's netlist and parasitics.
@@ -274,7 +281,10 @@ the mean arrival, read with the level's netlist and parasitics.
 ``make handoff`` ends with a check of the views against each other: the same pins and directions in the LEF, every
 Liberty and the netlist; the LEF's outline against the database and the GDS; the free M7 tracks of the LEF read
 back; every Liberty corner linked under a netlist that instantiates it; and each Liberty's input-to-register,
-register-to-output and clock insertion figures against the level's netlist and parasitics, within 5 ps.
+register-to-output and clock insertion figures against the level's netlist and parasitics, within 5 ps. The early
+views are checked the same way: the same pins, the same tables as the view but for the clock-to-output delays,
+and the earliest register-to-output figures with the early view read for min analysis. The netlist session of the
+top reads the partition's early views for min analysis as well.
 
 Open items
 ----------
@@ -284,8 +294,10 @@ Open items
   after a point) as a box from the patch to near the origin, which puts large boxes on the routing layers into the
   GDS of run r36. The GDS is not fit for the chip until the stream step is mended and run again.
 - M7: 340 of 4,531 tracks free over the core's height, against a third (Routing over the core).
-- Liberty of the top: clock tree path arcs without the partitions' insertion; at every level one clock-to-output
-  table, the latest (Views).
+- Liberty: the model's clock-to-output tables are indexed by the output's whole load, the level's own net
+  included, while a chip gives only its own load. At an output with a long net inside the level the view is early
+  for both the latest and the earliest arrival: at ``link_up`` of run r39's partition (13.5 fF inside) by 5.6 ps at
+  the slow corner and 6.8 ps at the fast corner, over the check's 5 ps (Views).
 - Timing of the top (signoff/pending, run r36): hold -11.4 ps at FF in shift mode; flat timing -18.0 ps hold at
   the fast corner in shift mode; ``core_clk`` at the top's registers 354.4 to 419.6 ps against 300 to 350 ps,
   113.1 ps across the hierarchy against 100 ps; ``scan_clk`` 319.0 to 510.4 ps against 350 ps.

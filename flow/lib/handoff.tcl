@@ -22,6 +22,11 @@ if {$::env(HANDOFF_STEP) eq "liberty"} {
   read_spef $::env(SPEF)
   report_parasitic_annotation
 
+  # a partition's early view serves min analysis, so that an output behind it gets its earliest arrival too
+  foreach block $blocks {
+    read_early_view $::env(BLOCK_VIEWS)/${block}_$corner.lib $::env(BLOCK_EARLY_VIEWS)/$block/${block}_${corner}_early.lib $corner
+  }
+
   file mkdir $build
   set model $build/${design}_$corner.model.lib
   write_timing_model -library_name ${design}_$corner -cell_name $design $model

@@ -73,6 +73,26 @@ proc model_tables {file} {
   return [dict map {key values} $found {lsort $values}]
 }
 
+# An early view read for min analysis must belong to the view that the level was built with: every table but
+# the register-to-output delays is the same in both.
+proc read_early_view {view early corner} {
+  set tables [model_tables $view]
+  set early_tables [model_tables $early]
+  set differ 0
+  foreach key [lsort -unique [concat [dict keys $tables] [dict keys $early_tables]]] {
+    lassign $key pin related type kind
+    if {$type in {rising_edge falling_edge} && $kind in {cell_rise cell_fall}} continue
+    if {![dict exists $tables $key] || ![dict exists $early_tables $key] || [dict get $tables $key] ne [dict get $early_tables $key]} {
+      incr differ
+    }
+  }
+  if {$differ} {
+    error "handoff: $early differs from $view in $differ tables besides its register-to-output delays"
+  }
+  read_liberty -corner $corner -min $early
+  puts "handoff: $early read for min analysis"
+}
+
 proc values_line {line values} {
   regsub {values\("[^"]*"\)} $line "values(\"[join $values ,]\")" line
   return $line

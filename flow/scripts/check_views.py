@@ -300,12 +300,14 @@ for level in args.levels:
                    VIEW_NETLIST=str(folder / f"{level}.v"), VIEW_SPEF=str(folder / f"{level}_{corner}.spef"),
                    VIEW_LIBERTY=" ".join(memories + children), VIEW_BLOCKS=" ".join(blocks),
                    VIEW_SDC=f"flow/constraints/{level}.sdc", VIEW_FIGURES=str(netlist_figures))
+        if blocks:
+            env["VIEW_LIBERTY_EARLY"] = " ".join(str(handoff / block / f"{block}_{corner}_early.lib") for block in blocks)
         if not run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", "flow/scripts/view_timing.tcl"],
                    log_dir / f"{level}_{corner}_netlist.log", env):
             fail(f"{level} {corner}: the netlist session stopped (see {log_dir}/{level}_{corner}_netlist.log)")
             continue
         passed(f"{level} {corner}: the netlist links with {', '.join(Path(name).name for name in memories + children) or 'the kit cells'}"
-               f" and its parasitics annotate every driver")
+               f"{' (early views for min analysis)' if blocks else ''} and its parasitics annotate every driver")
         reference = read_figures(netlist_figures)
 
         clocks = log_dir / f"{level}_{corner}_clocks.tcl"

@@ -14,12 +14,13 @@ foreach vt {L R SL} {
   }
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
 }
-# a level's early views, where given, serve min analysis and its own views max analysis, as a chip reads them
+foreach library $::env(VIEW_LIBERTY) {
+  read_liberty $library
+}
+
+# Early views, where given, take over min analysis from the views of the same cells, as a chip reads them. A
+# port that the two do not share would be timed from the late view alone, with a warning only.
 if {[info exists ::env(VIEW_LIBERTY_EARLY)]} {
-  foreach library $::env(VIEW_LIBERTY) {
-    read_liberty -max $library
-  }
-  # a port that the two views do not share is timed from the late view alone, with a warning only
   sta::redirect_string_begin
   foreach library $::env(VIEW_LIBERTY_EARLY) {
     read_liberty -min $library
@@ -28,10 +29,6 @@ if {[info exists ::env(VIEW_LIBERTY_EARLY)]} {
   puts -nonewline $messages
   if {[regexp -line {^(Warning|Error)} $messages]} {
     error "view_timing: the early views do not match the views: $::env(VIEW_LIBERTY_EARLY)"
-  }
-} else {
-  foreach library $::env(VIEW_LIBERTY) {
-    read_liberty $library
   }
 }
 

@@ -69,8 +69,8 @@ Open, each in signoff/pending: the partition's clock pin slew at TT (fix landed,
 top's clock insertion (core_clk up to 357.6 ps, the partitions' scan_clk registers up to about 413 ps, against
 350 ps); the top's drc, which on run r36's restreamed layout failed M7.W.2 (fixed in run r38's power grid) and
 M4.S.2 on the kit's SRAM abstracts' own pins, where flow/scripts/sram_pin_markers.py places every marker; the
-hand-off views' earliest-output tables and clock-tree arcs; and every check of run r38's top that needs its final
-layout.
+hand-off views' GDS outline and free M7 tracks on run r36, and the partition views' output tables at `link_up`
+on run r39; and every check of run r38's top that needs its final layout.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
 they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
@@ -96,6 +96,6 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make thames_fhm-final` | the top through its clock trees, the shift stage (shift-mode hold repair in a session of its own), routing, an ECO stage and GDS |
 | `make thames_fhm-cts BLOCK_VIEWS=folder` | a top stage on a saved copy of the partition's views |
 | `make signoff` | every level to GDS, `signoff run` at both levels, `make project-checks` (flat timing, clock trees across the hierarchy, Gray buses, SLVT and floorplan, alignment window, scan shift and four-state reset simulations), then `make handoff` |
-| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty of each corner, netlists, parasitics, SDC of each mode), checked against each other and against the netlists (Thames-FHM integration, Views) |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and early Liberty of each corner, netlists, parasitics, SDC of each mode), checked against each other and against the netlists (Thames-FHM integration, Views) |
 
 build/ may be a link to a folder outside the checkout; every result rebuilds from the committed files.
