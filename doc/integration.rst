@@ -4,10 +4,9 @@ Thames-FHM integration
 Thames-FHM is handed to the chip as one hard macro, ``thames_fhm``, which holds four copies of the partition
 ``ru_port`` and twelve SRAM macros. The chip places it, feeds its supplies at bumps above it, routes over it on the
 free part of M7 and on M8 and M9, and times it through its Liberty view or through its netlist and parasitics.
-This document gives what the chip needs for each of these. Every figure comes from the final databases of run r36
-and the views built from them, unless another run is named. Run r37, which rebuilds both levels, moves core_clk and
-scan_clk to the north edge above the core clock mux and narrows the DU pins' gap for them; its pins are given below,
-and its views replace the other figures once they are built. The targets that the figures are held to are the
+This document gives what the chip needs for each of these. Figures come from the final databases of run r39 and
+the views that ``make handoff`` built from them, unless another run is named; the clock insertion table below is
+still that of run r36. The targets that the figures are held to are the
 specification's, and the Thames-FHM plan derives the sizes and budgets that are restated here.
 
 Outline and pins
@@ -56,30 +55,18 @@ with these tracks on its own M7 grid.
 
 M1 to M6 are taken over the whole die in the LEF, apart from a window of the layer's spacing around each pin. On
 M7 the core keeps 47 bands of 33 tracks free for the chip, one every 6.144 um from x = 0.016 um, each 2.048 um
-wide. The core's own routes stay out of them. The LEF takes the 63 tracks between two bands with one obstruction,
-written with a design-rule width of 0.032 um, so that the chip's wire on a band's edge track keeps only the minimum
-spacing to it. The core's supply via stacks do enter the bands, and the LEF lists each of their M7 shapes:
+wide. The core's own routes and supply shapes stay out of them. The LEF takes the 63 tracks between two bands with
+one obstruction, written with a design-rule width of 0.032 um, so that the chip's wire on a band's edge track keeps
+only the minimum spacing to it. Between two bands the core places its own supply shapes on M7:
 
-- over each partition, the stacks from the partition's M6 straps to the core's M8 straps are bars of 55.57 um
-  across the partition and 0.11 to 0.27 um high, one on each rail's strap, so two in every 5.4 um of height;
-- elsewhere, the stacks from the M5 straps to M8 leave pads of 0.032 by 0.42 to 0.44 um on the M5 straps' columns.
+- over each partition, a VDD and a VSS strap of 0.544 um, 0.544 um apart, centred between two bands, which join the
+  partition's M6 straps to the core's M8 straps;
+- elsewhere, the via stacks from the top's M5 straps to M8, whose M5 straps come every 6.144 um, 5.304 um past a
+  band's start.
 
-Read back from the LEF, 340 of the 4,531 tracks (7.5%) run free over the whole height of the core, and 33.3% of
-all M7 track length is free. No track crosses the partition row (y = 5.4 to 118.8 um) over a partition, so
-routes that must cross the core from south to north can use only the free tracks over the margins and the channels
-between the partitions:
-
-=================== ======= ==========================================
-x (um)              Tracks  Over
-=================== ======= ==========================================
-0.016 to 14.032     84      the west margin, in runs between pads
-73.744 to 81.936    66      the channel between u_port0 and u_port1
-141.328 to 149.520  62      the channel between u_port1 and u_port2
-208.912 to 217.104  66      the channel between u_port2 and u_port3
-276.496 to 284.688  62      the east margin, in runs between pads
-=================== ======= ==========================================
-
-This misses the third of the tracks that the chip reserves, and stands among the open items.
+Read back from the LEF of run r39, 1,551 of the 4,531 tracks (34.2%) run free over the whole height of the core,
+exactly the 47 bands, and 34.2% of all M7 track length is free. Routes that cross the core from south to north can
+use any band, over the partitions too.
 
 M8 and M9 carry only the core's supply straps, which the LEF gives as pins. The tracks between them are free. The
 LEF holds no cut shapes, since the core's V7 and V8 cuts all lie under its M8 straps and M6 is taken whole.
@@ -90,14 +77,16 @@ Power
 The core has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its grid ends in straps on M8 and M9, which
 the LEF gives as the shapes of the VDD and VSS pins.
 
-===== ========== ======= ============================== =====================================================
-Layer Direction  Width   Pitch per rail                 Remark
-===== ========== ======= ============================== =====================================================
-M5    vertical   0.12 um 5.4 um                         the top's cells; the partitions have their own
-M8    horizontal 0.49 um 5.4 um, 47 straps per rail     over a partition, on the partition's M6 supply straps
-M9    vertical   1.6 um  5.4 um, 53 straps per rail,    grid pins, fed at the bumps
-                         1.0 um apart
-===== ========== ======= ============================== =====================================================
+===== ========== ======== ============================== =====================================================
+Layer Direction  Width    Pitch per rail                 Remark
+===== ========== ======== ============================== =====================================================
+M5    vertical   0.12 um  6.144 um                       the top's cells, clear of the M7 bands; the partitions
+                                                         have their own
+M7    vertical   0.544 um 6.144 um, over the partitions  joins a partition's M6 straps to the M8 straps
+M8    horizontal 0.49 um  5.4 um, 47 straps per rail     over a partition too
+M9    vertical   1.6 um   5.4 um, 53 straps per rail,    grid pins, fed at the bumps
+                          1.0 um apart
+===== ========== ======== ============================== =====================================================
 
 The chip feeds the core at its bumps above the core, each bump a 16 um pad on the M9 straps below it. The core was
 analyzed with each rail's bumps 50 um apart in both directions, VDD at (20 + 50i, 20 + 50j) um and VSS at
@@ -111,10 +100,13 @@ chip: the chip must hold each bump at the full supply, and its own grid and pack
 =============== ======== ================================================================
 Level           Share    Measured
 =============== ======== ================================================================
-top             2%       1.718% (10.83 mV) on VSS and 1.39% on VDD at 81.00 mW, SS, the
-                         bench's workload (run r36)
-partition       1%       0.365% (2.30 mV, run r20)
+top             2%       2.028% (12.8 mV) on VSS, over the share, and 1.373% on VDD at
+                         97.16 mW, SS, the bench's workload (run r39)
+partition       1%       0.369% (2.33 mV, run r39)
 =============== ======== ================================================================
+
+The top's drop on VSS lies at the clock buffer of an uplink SRAM (67.554, 180.36 um) and stands among the open
+items. Run r36, with the top's M5 straps every 5.4 um, dropped 1.718%.
 
 Clocks
 ------
@@ -289,18 +281,21 @@ top reads the partition's early views for min analysis as well.
 Open items
 ----------
 
-- GDS: the GDS of both levels reaches below the origin, the top's to (-0.081, -0.096) um and the partition's to
-  (-0.081, -0.092) um, and the check fails on it. The stream step draws each router patch of the DEF (a ``RECT``
-  after a point) as a box from the patch to near the origin, which puts large boxes on the routing layers into the
-  GDS of run r36. The GDS is not fit for the chip until the stream step is mended and run again.
-- M7: 340 of 4,531 tracks free over the core's height, against a third (Routing over the core).
+The partition is signed off (SIGNOFF PASS, run r39). The top of run r39 is not; each item below stands in
+signoff/pending with its cause.
+
 - Liberty: the model's clock-to-output tables are indexed by the output's whole load, the level's own net
   included, while a chip gives only its own load. At an output with a long net inside the level the view is early
   for both the latest and the earliest arrival: at ``link_up`` of run r39's partition (13.5 fF inside) by 5.6 ps at
   the slow corner and 6.8 ps at the fast corner, over the check's 5 ps (Views).
-- Timing of the top (signoff/pending, run r36): hold -11.4 ps at FF in shift mode; flat timing -18.0 ps hold at
-  the fast corner in shift mode; ``core_clk`` at the top's registers 354.4 to 419.6 ps against 300 to 350 ps,
-  113.1 ps across the hierarchy against 100 ps; ``scan_clk`` 319.0 to 510.4 ps against 350 ps.
-- Slew and clock slew (signoff/pending): 81 pins over the slew limit at SS, 10 clock pins at 71.0 ps against
-  60 ps at TT in run r36; 7 partition clock pins at 63.8 ps (run r34).
-- No DRC or LVS verdict at either level (signoff/pending).
+- Timing of the top (run r39): hold -6.9 ps at FF in shift mode on 13 endpoints; flat timing func setup -6.4 ps at
+  the slow corner, func hold -3.9 ps and shift hold -6.9 ps at the fast corner.
+- Clock insertion (run r39, flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 292.9 to
+  414.6 ps against 350 ps and 141.8 ps across the hierarchy against 100 ps; ``scan_clk`` up to 440.4 ps against
+  350 ps.
+- Data slew over 320 ps on 104 pins at SS, the worst 389.5 ps on the downlink bus to the partitions (run r39).
+- IR drop on VSS 2.028% against the top's 2% share (Power).
+- DRC: M4.S.2 on 264 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
+  pins; every other rule passes beyond the stock classes. LVS passes at both levels (run r39).
+- The top's netlist: 8 registers lost their names in synthesis, so sign-off's comparison with the RTL does not
+  close on 3,412 registers of the uplink alignment.

@@ -93,3 +93,12 @@ r38,thames_fhm,groute,-158.7,-6101.6,-10.2,0,,18044.6,117172,50.0,23.48% of trac
 r38,thames_fhm,grepair,-6.3,-9.1,13.8,,,18086.7,117632,50.1,
 r39,ru_port,eco,20.9,0.0,7.9,,0,6187.2,22194,100.0,rerun from the ECO with the leaf split: 19 tree cells enlarged one size above 60 ps at SS; 16 leaves over 55 ps split in two; 28 cells in front of named pins and ports; 145 hold delay cells
 r39,ru_port,final,9.6,0.0,7.9,,0,6187.2,22194,100.0,whole sign-off run --record: SIGNOFF PASS (27 checks pass); clock pin slew at TT 47.0 ps; the clocks pending row goes
+r39,thames_fhm,gplace,-14.2,-86.5,-9.8,,,16111.9,95046,44.6,partition views with the leaf split
+r39,thames_fhm,place,8.8,0.0,-9.8,,,16112.1,95047,44.6,
+r39,thames_fhm,cts,15.5,0.0,12.2,,,17179.6,102198,47.6,core_clk 295.6 to 364.6 ps at top registers and SRAMs 317.5 to 340.5 (placement parasitics); scan_clk 287.8 to 356.7 ps
+r39,thames_fhm,shift,5002.6,0.0,8.2,,,17206.1,102653,47.7,455 hold cells at 15 ps margin (run r38: 15002 at 20 ps)
+r39,thames_fhm,groute,-45.8,-1370.1,-25.9,0,,17206.1,102653,47.7,22.60% of tracks
+r39,thames_fhm,grepair,14.6,0.0,9.7,,,17250.3,103193,47.8,
+r39,thames_fhm,routed,-55.4,-507.0,-4.3,,0,31140.9,103193,86.3,detailed route 0 violations after 28 passes (2 h 15 min on 12 threads)
+r39,thames_fhm,eco,11.3,0.0,-4.3,,0,31140.9,103193,86.3,279 cells swapped to SLVT; hold -4.3 ps on five DU data inputs left (Vt-only ECO)
+r39,thames_fhm,final,11.3,0.0,-4.3,,0,31140.9,103193,86.3,whole sign-off run --record: SIGNOFF FAIL on shift hold at FF (-6.9 ps) and electrical ir drc rtl; lvs clocks levels pass

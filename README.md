@@ -8,69 +8,73 @@ in eight 256 x 64 banks, decompressed, summed with saturation, recompressed and 
 The top level `thames_fhm` holds the buffers, the combiner and the APB3 register file, and places four copies of
 the hardened partition `ru_port`.
 
-![Top after global routing, cells coloured by unit (run r38)](runs/thames_fhm_grouted.png)
+![Top after routing, cells coloured by unit (run r39)](runs/thames_fhm_final.png)
 
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
 frame formats, registers, concurrent requests), the review table and the integration notes for the chip.
 
-The design is not signed off. The partition's whole sign-off run (run r38) passes every check but its clock pin
-slew at TT, which a leaf split in the ECO fixes in a trial on the same routed partition and which lands for the
-next rebuild. Run r38's top reached detailed routing with no overflow and setup and hold nearly met; the detailed
-route stood at 23 violations after 36 passes, so it has no final layout and no sign-off run on one yet (status
-below).
+The design is not signed off. The partition `ru_port` is: its whole sign-off run on run r39 ends in SIGNOFF PASS.
+The top `thames_fhm` of run r39 is routed to GDS with no router violations, and its whole sign-off run ends in
+SIGNOFF FAIL on five items, each in signoff/pending: shift-mode hold at FF (-6.9 ps on 13 endpoints), data slew on
+104 pins, VSS drop 2.028% against 2%, drc M4.S.2 on the kit's SRAM abstracts, and 8 registers that synthesis left
+without names (status below). Release 1.0 has not been made.
 
 ## Targets and results
 
-Figures come from run r38 (the partition rerun from its ECO, the top from its floorplan, on the flow of commit
-cb46831 with the changes named in runs/r38_rebuild.rst), unless another run is named. The runs and their records
-are in runs/ (runs/runs.csv and one record for each run that decided something). Figures that rest on the
-typical-only SRAM views are estimates.
+Figures come from run r39 (the partition rerun from its ECO, the top from its floorplan, on the flow of commit
+eab72d9; runs/r39_rebuild.rst), unless another run is named. The runs and their records are in runs/
+(runs/runs.csv and one record for each run that decided something). Figures that rest on the typical-only SRAM
+views are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Downlink latency, DU word to transmit FIFO, uncontended | at most 12 cycles | 11 cycles | bench `workload`, r38 sign-off of both levels |
+| Downlink latency, DU word to transmit FIFO, uncontended | at most 12 cycles | 11 cycles | bench `workload`, r39 sign-off of both levels |
 | DU words accepted per cycle | at least 1.0 | 1.0 | bench `workload` |
 | Combiner cycles per PRB | at most 6 | 6 | bench `ul_burst` |
 | Uplink alignment window | at least 1.0 us | 1.05 us from the bench, 1.15 us of bank space | bench `ul_skew_1050`, flow/scripts/ul_window.py |
-| Coverage, lines and branches | at least 90% | partition 97.30% and 97.64%; top 98.99% and 98.88% | r38 sign-off |
-| Mutants, all and control | 85% and 70% | partition 93.3% and 80.0%; top 90.0% and 90.0% | r38 sign-off |
-| Partition routed setup and hold, both modes, every corner | at least 0 | +9.8 ps setup at SS, +9.5 ps hold at FF | r38 partition sign-off |
-| Partition netlist against the RTL (`rtl`) | pass | pass | r38 partition sign-off |
-| Partition DRC and LVS | no class beyond a stock block's | both pass (drc 1,381 s, lvs 65 s) | r38 partition sign-off |
-| Partition static IR drop | at most 1% | 0.369% (2.32 mV) | r38 partition sign-off |
-| Partition power at SS | (recorded) | 3.855 mW | r38 partition sign-off |
-| Partition clock pin slew at TT | at most 60 ps | 70.5 ps on 15 of 5,553 pins (missed); 47.0 ps with the leaf split, in a trial on r38's routed partition | r38 partition sign-off, runs/r38_rebuild.rst |
-| Partition data slew | at most 320 ps | within the limit (r37: 355.7 ps on 2 pins) | r38 partition sign-off |
-| Partition outline and area | 1:2 at 58%; at most 6,430 um2 | 56.70 x 113.40 um (6,429.8 um2), 57.5% | flow/scripts/check_floorplan.tcl, r38 goals |
-| Top cells | at most 294,000 synthesized | 96,248 synthesized (planned 98,000) | r38 size check |
-| Top die area | at most 74,230 um2 | 289.98 x 255.96 um (74,223.3 um2) | r38 floorplan |
-| Top placed setup WNS at SS | at least -48 ps | +16.5 ps | r38 (placement stage) |
-| Top floorplan check, halos included | pass | 9 of 9 items on the detailed placement | r38, flow/scripts/check_floorplan.tcl |
-| Top core_clk at top registers and SRAMs | at most 350 ps | 289.7 to 357.6 ps at SS on placement parasitics (missed) | r38 (clock-tree stage, flow/scripts/clock_stage.tcl) |
-| Top scan_clk at top registers | at most 350 ps | 281.7 to 349.6 ps at SS on placement parasitics | r38 (clock-tree stage) |
-| Top global routing | no overflow | 0 overflows, 23.5% of tracks | r38 |
-| Top setup and hold before detailed routing | at least 0 | -6.3 ps setup at SS, +13.8 ps hold at FF | r38 (repair on global routes) |
-| Top M7 supply shapes in the chip's free bands | none | none on the floorplan (run r36: 2,658 and M7 plates of 55.6 um) | r38 floorplan, runs/r38_rebuild.rst |
-| Top `constrained` and `crossings` | pass | both pass with the partition pins timed by mode (run r36's final database) | r37 constraints |
+| Coverage, lines and branches | at least 90% | partition 97.30% and 97.64%; top 98.99% and 98.88% | r39 sign-off |
+| Mutants, all and control | 85% and 70% | partition 93.3% and 80.0%; top 90.0% and 90.0% | r39 sign-off |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, drc and lvs among them | r39 partition sign-off |
+| Partition routed setup and hold, both modes, every corner | at least 0 | +12.4 ps setup at SS, +7.9 ps hold at FF | r39 partition sign-off |
+| Partition clock pin slew at TT | at most 60 ps | 47.0 ps (r38: 70.5 ps) | r39 partition sign-off |
+| Partition static IR drop | at most 1% | 0.369% (2.33 mV) | r39 partition sign-off |
+| Partition power at SS | (recorded) | 3.871 mW | r39 partition sign-off |
+| Partition outline and area | 1:2 at 58%; at most 6,430 um2 | 56.70 x 113.40 um (6,429.8 um2), 57.5% | flow/scripts/check_floorplan.tcl, r39 goals |
+| Top cells | at most 294,000 synthesized | 96,248 synthesized, 103,193 placed (planned 98,000) | r39 sign-off |
+| Top die area | at most 74,230 um2 | 289.98 x 255.96 um (74,223.3 um2) | r39 sign-off |
+| Top routing | no violations | 0 after 28 passes of the detailed route | r39 |
+| Top setup, both modes, every corner | at least 0 | +11.3 ps at SS (func) | r39 sign-off |
+| Top hold, both modes, every corner | at least 0 | func +0.2 ps at FF; shift -6.9 ps at FF on 13 endpoints (missed) | r39 sign-off |
+| Top flat timing, both netlists | at least 0 | func setup -6.4 ps, func hold -3.9 ps, shift hold -6.9 ps (missed) | r39 project checks |
+| Top LVS | pass | pass (first verdict at the top) | r39 sign-off |
+| Top DRC | no class beyond a stock block's | M4.S.2 on 264 edges, all on the kit's SRAM abstracts (open, 'tool:'); M7.W.2 of r36 gone | r39 sign-off, flow/scripts/sram_pin_markers.py |
+| Top static IR drop at the bumps | at most 2% | VSS 2.028% (missed; r36: 1.718%) | r39 sign-off |
+| Top data slew | at most 320 ps | 389.5 ps on the worst of 104 pins at SS (missed) | r39 sign-off |
+| Top clock pin slew at TT | at most 60 ps | 42.2 ps | r39 sign-off |
+| Top netlist against the RTL (`rtl`) | pass | 3,412 registers differ through 8 unnamed ones (missed) | r39 sign-off |
+| Top core_clk at top registers and SRAMs | at most 350 ps | 292.9 to 414.6 ps at SS on the final layout (missed) | r39 project checks (flow/scripts/clock_trees.py) |
+| Top core_clk across the hierarchy | at most 100 ps | 141.8 ps (missed) | r39 project checks |
+| Top scan_clk at every register | at most 350 ps | up to 440.4 ps (missed) | r39 project checks |
+| Top power at SS | (recorded) | 97.16 mW, of which 68.0 mW in the SRAMs and partitions by their views | r39 sign-off |
+| Top M7 supply shapes in the chip's free bands | none | none on the floorplan | r38 floorplan, runs/r38_rebuild.rst |
 
 Items not met stand in signoff/pending with their figures and causes.
 
 ## Status
 
 Closed: the specification, the reference model and its generated cases, the RTL of both levels (frozen at commit
-24ef04c), the self-checking testbench (12 runs at each level; the top's bench, coverage and mutants pass in run
-r38), the constraints of both modes, and the partition from synthesis through GDS, its views and its whole
-sign-off run, in which every check but the clock pin slew at TT passes, drc and lvs among them. The top's
-`constrained` and `crossings` checks pass since its constraints time each partition pin against the clock that
-the partition's muxes pass in each mode. The stream fault that had inflated drc and lvs is fixed
-(runs/gds_stream_study.rst), and the incremental ECO's stop at DRT-1231 is traced and fixed (runs/eco_drt1231.rst).
+24ef04c), the self-checking testbench (12 runs at each level), the constraints of both modes, and the partition
+from synthesis through GDS, its views and its whole sign-off run (SIGNOFF PASS on run r39). At the top, run r39
+routed clean and passed 21 sign-off checks, lvs, clocks, levels, routing, gatesim, bench, coverage and mutants
+among them. The stream fault that had inflated drc and lvs is fixed (runs/gds_stream_study.rst), and the
+incremental ECO's stop at DRT-1231 is traced and fixed (runs/eco_drt1231.rst).
 
-Open, each in signoff/pending: the partition's clock pin slew at TT (fix landed, not yet in a full rebuild); the
-top's clock insertion (core_clk up to 357.6 ps, the partitions' scan_clk registers up to about 413 ps, against
-350 ps); the top's drc, which on run r36's restreamed layout failed M7.W.2 (fixed in run r38's power grid) and
-M4.S.2 on the kit's SRAM abstracts' own pins, where flow/scripts/sram_pin_markers.py places every marker; the
-hand-off views' GDS outline and free M7 tracks on run r36, and the partition views' output tables at `link_up`
-on run r39; and every check of run r38's top that needs its final layout.
+Open, each in signoff/pending: the top's shift-mode hold at FF (the shift stage's 15 ps margin lost about 15 ps
+to routing), its data slew on the downlink bus nets after detailed routing (the ECO swaps Vt only), its VSS drop
+of 2.028% since the M5 straps were spread for the chip's free M7 bands, M4.S.2 on the kit's SRAM abstracts, 8
+registers without names from the top's synthesis, the clock insertion on the final layout (core_clk and scan_clk
+over 350 ps, core_clk over 100 ps across the hierarchy), flat timing, and the hand-off checks listed in the
+check_views row.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
 they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
