@@ -132,5 +132,19 @@ The top's ECO swaps Vt only, so it cannot add the hold cells that the five func 
 scratch build on this run's routed database, the ECO stage was given a second session after the Vt swap, which
 runs the library's incremental ECO with its setup repair left out: it found 31 endpoints under the 5 ps margin,
 inserted 31 delay cells, and freed the wires of 11 nets cut inside their own pins. Its detailed route was stopped
-by the kernel's out-of-memory killer at 14 GB, beside the sign-off run, and was started again alone from the
-saved placement; its outcome is given below.
+by the kernel's out-of-memory killer at 14 GB, beside the top's sign-off run, and was started again on 4 threads
+from the saved placement at 23:21; it had not reached its first routing pass when this record was written, so
+the trial has no result yet. The change (flow/lib/eco.tcl, flow/lib/eco_incremental.tcl and the top's ECO
+settings) stays out of the flow until a trial routes clean and sign-off reads its hold. It would not touch the
+shift-mode misses, since the ECO times func mode only.
+
+Hand-off views
+--------------
+
+``make handoff`` on run r39's final databases, with the early views of commit aa373d7, ran from 23:07 to 23:45
+(check_views 1,102 s, 2.0 GB; runs/r39_handoff_check_excerpt.txt): 76 of 82 checks pass. The top's LEF leaves the
+47 free M7 bands open over the core's whole height (1,551 of 4,531 tracks, 34.2%; run r36: 340), the GDS top cell
+of each level spans its LEF outline, and every timing figure of the top's views agrees with its netlist within
+0.6 ps, the clock tree paths with the partitions' insertion within 0.01 ps. The six misses are the partition's
+register-to-output figures at link_up, 5.6 to 6.8 ps early in both the view and the early view, as on the trial
+of the early views (runs/handoff_early_views.rst).

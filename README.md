@@ -56,7 +56,8 @@ views are estimates.
 | Top core_clk across the hierarchy | at most 100 ps | 141.8 ps (missed) | r39 project checks |
 | Top scan_clk at every register | at most 350 ps | up to 440.4 ps (missed) | r39 project checks |
 | Top power at SS | (recorded) | 97.16 mW, of which 68.0 mW in the SRAMs and partitions by their views | r39 sign-off |
-| Top M7 supply shapes in the chip's free bands | none | none on the floorplan | r38 floorplan, runs/r38_rebuild.rst |
+| Top M7 tracks free over the core | at least a third | 1,551 of 4,531 (34.2%), the 47 bands | r39 `make handoff` |
+| Hand-off views against the netlists | every check passes | 76 of 82; the 6 misses at the partition's `link_up` (5.6 to 6.8 ps against 5 ps) | r39 `make handoff` |
 
 Items not met stand in signoff/pending with their figures and causes.
 
@@ -73,8 +74,8 @@ Open, each in signoff/pending: the top's shift-mode hold at FF (the shift stage'
 to routing), its data slew on the downlink bus nets after detailed routing (the ECO swaps Vt only), its VSS drop
 of 2.028% since the M5 straps were spread for the chip's free M7 bands, M4.S.2 on the kit's SRAM abstracts, 8
 registers without names from the top's synthesis, the clock insertion on the final layout (core_clk and scan_clk
-over 350 ps, core_clk over 100 ps across the hierarchy), flat timing, and the hand-off checks listed in the
-check_views row.
+over 350 ps, core_clk over 100 ps across the hierarchy), flat timing, and the partition's `link_up` figures in
+the hand-off views.
 
 Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
 they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
