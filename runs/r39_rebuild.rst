@@ -133,8 +133,8 @@ scratch build on this run's routed database, the ECO stage was given a second se
 runs the library's incremental ECO with its setup repair left out: it found 31 endpoints under the 5 ps margin,
 inserted 31 delay cells, and freed the wires of 11 nets cut inside their own pins. Its detailed route was stopped
 by the kernel's out-of-memory killer at 14 GB, beside the top's sign-off run, and was started again on 4 threads
-from the saved placement at 23:21; it had not reached its first routing pass when this record was written, so
-the trial has no result yet. The change (flow/lib/eco.tcl, flow/lib/eco_incremental.tcl and the top's ECO
+from the saved placement at 23:21; it stood at 485 violations after its first pass (00:05) when this record was
+written, so the trial has no result yet. The change (flow/lib/eco.tcl, flow/lib/eco_incremental.tcl and the top's ECO
 settings) stays out of the flow until a trial routes clean and sign-off reads its hold. It would not touch the
 shift-mode misses, since the ECO times func mode only.
 
