@@ -55,9 +55,14 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_pair_start [expr {$m7_band_start + $m7_band_width + ($m7_band_pitch - $m7_band_width) / 2 \
                            - $m7_strap_width - $m7_strap_spacing / 2}]
+# The offset counts from the partition's west edge and must lie in [0, pitch): pdngen draws a strap pair at a
+# negative offset too, outside the partition. Up to run r41 the offset was fmod(..., pitch) of a negative number
+# for u_port1 to u_port3 (-5.248, -0.208 and -1.312 um), which put a pair into the channel west of each; in run
+# r41 a VDD M5-M8 via stack of the top's second M5 pair landed inside u_port3's VSS strap there (the one VDD-VSS
+# short of sign-off's routing and lvs checks, on M7 at 218.496, 7.377 um).
 set instance_grids {}
 for {set port 0} {$port < 4} {incr port} {
-  set offset [expr {fmod($m7_pair_start - $x($port) + 10 * $m7_band_pitch, $m7_band_pitch)}]
+  set offset [expr {fmod(fmod($m7_pair_start - $x($port), $m7_band_pitch) + $m7_band_pitch, $m7_band_pitch)}]
   lappend instance_grids u_port$port [format %.3f $offset]
 }
 proc partition_grids {} {
