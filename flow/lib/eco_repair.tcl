@@ -97,7 +97,12 @@ proc insert_hold_cells {margin setup_floor skip} {
       incr skipped
       continue
     }
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    # the cell goes to the pin itself: an SRAM's origin lies up to its height from an address pin, and in run r41
+    # the one delay cell placed at a macro's origin drove 385.1 ps of slew at SS into the pin (the worst of 10)
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    }
     set count 0
     while {[get_property $pin slack_min] < $margin && [get_property $pin slack_max] > $setup_floor && $count < 4} {
       set label eco_${::pass}_hold_[regsub -all {\W} $name _]_[incr count]
