@@ -294,14 +294,17 @@ is an estimate.
        190 ps (runs/r37_rebuild.rst).
    * - R2
      - clock-tree stage of runs r37 to r39 (flow/scripts/clock_stage.tcl, SS with the late derate); flat clock
-       trees of run r39's final views (flow/scripts/clock_trees.py)
+       trees of the final views of runs r39 and r41 (flow/scripts/clock_trees.py)
      - In run r37 core_clk reached the top's registers and SRAMs at 297.1 to 367.4 ps and the partition pins at
        168.1 ps. In run r38, with halos round the macros, it reached the top's registers at 289.7 to 357.6 ps and
        the SRAMs at 306.0 to 344.0 ps; in run r39 at 295.6 to 364.6 ps and 317.5 to 340.5 ps, the partition pins
        at 167.9 to 168.2 ps. On run r39's final layout, flat at the slow corner, core_clk reaches the top's
        registers and SRAMs at 292.9 to 414.6 ps and the partitions' registers at 380.2 to 434.7 ps, 141.8 ps
        across the hierarchy against 100 ps, and scan_clk reaches the partition pins at 165.1 to 169.6 ps and every
-       register at up to 440.4 ps against 350 ps. The restated budget is not met (runs/r39_rebuild.rst).
+       register at up to 440.4 ps against 350 ps. On run r41's final layout, the same way, core_clk reaches the
+       top's registers and SRAMs at 296.8 to 372.7 ps and spans 116.4 ps across the hierarchy, and scan_clk reaches
+       the partition pins at 160.8 to 171.0 ps and every register at up to 442.6 ps. The restated budget is not met
+       (runs/r39_rebuild.rst, runs/r41_release.rst).
    * - R3
      - run r37 floorplan and goals
      - The die is 289.98 x 255.96 um (74,223.3 um2 against the goal of 74,230 um2); the top's cells start at

@@ -4,10 +4,10 @@ Thames-FHM integration
 Thames-FHM is handed to the chip as one hard macro, ``thames_fhm``, which holds four copies of the partition
 ``ru_port`` and twelve SRAM macros. The chip places it, feeds its supplies at bumps above it, routes over it on the
 free part of M7 and on M8 and M9, and times it through its Liberty view or through its netlist and parasitics.
-This document gives what the chip needs for each of these. Figures come from the final databases of run r39 and
-the views that ``make handoff`` built from them, unless another run is named; the clock insertion table below is
-still that of run r36. The targets that the figures are held to are the
-specification's, and the Thames-FHM plan derives the sizes and budgets that are restated here.
+This document gives what the chip needs for each of these. Figures come from the final databases of run r41, the
+release run (its record is in runs/), and the views that its ``make handoff`` built from them, unless another run is
+named. The targets that the figures are held to are the specification's, and the Thames-FHM plan derives the sizes
+and budgets that are restated here.
 
 Outline and pins
 ----------------
@@ -64,7 +64,7 @@ only the minimum spacing to it. Between two bands the core places its own supply
 - elsewhere, the via stacks from the top's M5 straps to M8, whose M5 straps come every 6.144 um, 5.304 um past a
   band's start, with a second pair in every other gap between the bands.
 
-Read back from the LEF of run r39, 1,551 of the 4,531 tracks (34.2%) run free over the whole height of the core,
+Read back from the LEF of run r41, 1,551 of the 4,531 tracks (34.2%) run free over the whole height of the core,
 exactly the 47 bands, and 34.2% of all M7 track length is free. Routes that cross the core from south to north can
 use any band, over the partitions too.
 
@@ -100,16 +100,14 @@ chip: the chip must hold each bump at the full supply, and its own grid and pack
 =============== ======== ================================================================
 Level           Share    Measured
 =============== ======== ================================================================
-top             2%       2.028% (12.8 mV) on VSS, over the share, and 1.373% on VDD at
-                         97.16 mW, SS, the bench's workload (run r39)
-partition       1%       0.369% (2.33 mV, run r39)
+top             2%       1.505% (9.48 mV) on VSS and 1.192% (7.51 mV) on VDD at 97.87 mW,
+                         SS, the bench's workload (run r41)
+partition       1%       0.372% (2.34 mV) on VDD, 0.289% on VSS (run r41)
 =============== ======== ================================================================
 
-The top's drop on VSS lies at the clock buffer of an uplink SRAM (67.554, 180.36 um) and stands among the open
-items. Run r36, with the top's M5 straps every 5.4 um, dropped 1.718%. The flow now adds a second M5 pair in every
-other gap between the M7 bands: on run r39's layout with that grid, OpenROAD's own analyzer, fed at the same bump
-points with sign-off's instance power, read 1.379% at that point, where it read 2.055% with run r39's grid
-(runs/r40_top_eco.rst). Sign-off has not yet judged a layout built with it.
+The top's worst VSS point lies at a core_clk buffer between the uplink SRAM columns (67.77, 183.06 um), and its
+worst VDD point at an uplink SRAM. Run r39, with one M5 pair every 6.144 um, dropped 2.028% on VSS there; the second
+M5 pair in every other gap between the M7 bands took it to 1.505% in run r41.
 
 Clocks
 ------
@@ -128,30 +126,33 @@ apb_clk      100 MHz      west       APB host; the top only
 scan_clk     100 MHz      north      tester, shift mode only; every register (west edge up to run r36)
 ============ ============ ========== ================================================================
 
-The insertion delay runs from the clock pin to the clock pins of the registers. The table gives the earliest and
-latest arrival at each corner, without derates, from the final netlist and parasitics of run r36 with the partition
-by its view, whose own insertion is added at its clock pins. Partition registers on the lane clocks are reached
-only through the partition's clock pins.
+The insertion delay runs from the clock pin to the clock pins of the registers. The table gives, for each group of
+sinks, the earliest and the latest sink's arrival of the rising edge at the slow and the fast corner, without
+derates, from the project's flat timing of run r41 (flow/scripts/flat_sta.tcl: the top's and the partition's final
+netlists with their parasitics, each partition as its netlist). The typical corner was not read in run r41; its
+figures lie between the two. Partition registers on the lane clocks are reached only through the partition's
+clock pins.
 
-============ ====================== ============== ============== ==============
-Clock        Sinks                  Slow (ps)      Typical (ps)   Fast (ps)
-============ ====================== ============== ============== ==============
-core_clk     top registers          311.9 to 387.3 250.0 to 317.8 217.6 to 282.6
-core_clk     SRAMs (estimate)       323.5 to 369.1 261.1 to 298.3 227.8 to 263.1
-core_clk     partition registers    361.6 to 428.5 293.9 to 345.0 258.7 to 303.1
-ru_rx_clkN   partition N registers  103.7 to 137.8 82.2 to 113.7  70.9 to 101.6
-ru_tx_clk    partition registers    167.8 to 203.1 132.8 to 162.3 114.0 to 141.7
-apb_clk      top registers          105.9 to 122.3 82.5 to 94.3   70.0 to 79.8
-scan_clk     top registers          375.7 to 452.8 308.0 to 377.3 271.9 to 338.3
-scan_clk     SRAMs (estimate)       387.4 to 434.6 319.1 to 357.8 282.1 to 318.8
-scan_clk     partition registers    249.6 to 409.3 199.1 to 329.2 172.7 to 288.8
-============ ====================== ============== ============== ==============
+============ ====================== ============== ==============
+Clock        Sinks                  Slow (ps)      Fast (ps)
+============ ====================== ============== ==============
+core_clk     top registers          296.8 to 372.7 200.4 to 263.0
+core_clk     SRAMs (estimate)       308.8 to 351.2 208.8 to 245.6
+core_clk     partition registers    352.5 to 413.2 240.3 to 293.7
+ru_rx_clkN   partition N registers  146.0 to 173.1 100.3 to 129.3
+ru_tx_clk    partition registers    201.8 to 241.6 134.6 to 166.3
+apb_clk      top registers          101.8 to 110.3 65.5 to 71.8
+scan_clk     top registers          279.1 to 355.0 189.7 to 252.2
+scan_clk     SRAMs (estimate)       291.0 to 333.4 198.1 to 234.9
+scan_clk     partition registers    362.5 to 442.6 246.9 to 304.1
+============ ====================== ============== ==============
 
 The core's Liberty views state this insertion in their clock tree path arcs. The timer's model ends a tree at a
 partition's clock pin and leaves out the partition's own insertion (at the slow corner it gave ``core_clk`` a
 latest insertion of 216.7 ps and the lane clocks about 0.1 ps), so the hand-off step writes the top's clock tree
 paths again from the same session, to every sink of the top with each partition's own clock tree path added at
-its clock pins. Both levels' arcs then give the figures of the table above.
+its clock pins. The check of ``make handoff`` compares these arcs with the level's netlist and parasitics
+(Views).
 
 The core's constraints carry the whole allowance for clock uncertainty on each clock (setup 30 ps on
 ``core_clk``, 75 ps on the port clocks, 300 ps on ``apb_clk`` and ``scan_clk``, and 8 ps hold on every clock).
@@ -213,15 +214,17 @@ chain stays in one clock domain and starts and ends at the core's pins. Shift mo
 ============ ============== =========== ========= =========
 Chain (bit)  Level          Domain      Flops     Inverting
 ============ ============== =========== ========= =========
-0, 1, 2      top            core_clk    7,763     yes
-3            top            apb_clk     93        yes
-4, 7, 10, 13 u_port0 to 3   core_clk    4,644     no
-5, 8, 11, 14 u_port0 to 3   ru_rx_clk   625       yes
-6, 9, 12, 15 u_port0 to 3   ru_tx_clk   262       no
+0            top            core_clk    7,801     yes
+1, 2         top            core_clk    7,802     no
+3            top            apb_clk     92        no
+4, 7, 10, 13 u_port0 to 3   core_clk    4,660     no
+5, 8, 11, 14 u_port0 to 3   ru_rx_clk   626       no
+6, 9, 12, 15 u_port0 to 3   ru_tx_clk   263       yes
 ============ ============== =========== ========= =========
 
-The lengths are those that the project's scan shift simulation traced through the final netlists of run r36
-(45,506 flops). Loading the longest chain takes 7,763 cycles, 77.6 us at 100 MHz.
+The lengths and inversions are those that the project's scan shift simulation traced through the final netlists
+of run r41 (45,693 flops, 0 mismatches in the shift simulation). Loading the longest chain takes 7,802 cycles,
+78.0 us at 100 MHz.
 
 SRAM timing views
 -----------------
@@ -242,18 +245,18 @@ new views. A level's folder holds:
 =============================== ================================================ ================ ==============
 File                            Content                                          thames_fhm       ru_port
 =============================== ================================================ ================ ==============
-LEVEL.gds                       layout, a copy of the final stage's GDS          224.8 MB         33.7 MB
-LEVEL.lef                       abstract: outline, pins, obstructions, supplies  0.32 MB          1.19 MB
+LEVEL.gds                       layout, a copy of the final stage's GDS          206.4 MB         31.4 MB
+LEVEL.lef                       abstract: outline, pins, obstructions, supplies  0.21 MB          1.18 MB
 LEVEL_CORNER.lib                timing model of each corner (slow, typical,      1.1 MB each      0.68 MB each
                                 fast)
 LEVEL_CORNER_early.lib          early view of each corner, for min analysis      1.1 MB each      0.68 MB each
-LEVEL.v, LEVEL_pg.v             netlist, without and with supply connections     13.8, 17.7 MB    2.8, 3.5 MB
-LEVEL.spef, LEVEL_CORNER.spef   parasitics, one extraction linked to each corner 231.8 MB         37.1 MB
-LEVEL_func.sdc, LEVEL_shift.sdc constraints of each mode                         0.34, 0.44 MB    0.20, 0.20 MB
+LEVEL.v, LEVEL_pg.v             netlist, without and with supply connections     13.7, 17.6 MB    2.8, 3.6 MB
+LEVEL.spef, LEVEL_CORNER.spef   parasitics, one extraction linked to each corner 225.4 MB         37.5 MB
+LEVEL_func.sdc, LEVEL_shift.sdc constraints of each mode                         0.34, 0.41 MB    0.19, 0.21 MB
 thames_fhm_pins.csv             pin map: edge, layer and centre of every pin     44 kB
 =============================== ================================================ ================ ==============
 
-The sizes are those of run r36.
+The sizes are those of run r41 (MB of 10^6 bytes).
 
 The partition's LEF and Liberty are its own views, which the top was built with. Its LEF gives its shapes as they
 are, so that the top reaches its pins. The top's LEF is written from its database for the chip as this document
@@ -284,21 +287,21 @@ top reads the partition's early views for min analysis as well.
 Open items
 ----------
 
-The partition is signed off (SIGNOFF PASS, run r39). The top of run r39 is not; each item below stands in
-signoff/pending with its cause.
+Release 1.0 (run r41) is not signed off. The partition is (SIGNOFF PASS in its whole and its ``--release`` runs);
+the top is not, and each item below stands in signoff/pending with its cause.
 
 - Liberty: the model's clock-to-output tables are indexed by the output's whole load, the level's own net
   included, while a chip gives only its own load. At an output with a long net inside the level the view is early
-  for both the latest and the earliest arrival: at ``link_up`` of run r39's partition (13.5 fF inside) by 5.6 ps at
-  the slow corner and 6.8 ps at the fast corner, over the check's 5 ps (Views).
-- Timing of the top (run r39): hold -6.9 ps at FF in shift mode on 13 endpoints; flat timing func setup -6.4 ps at
-  the slow corner, func hold -3.9 ps and shift hold -6.9 ps at the fast corner.
-- Clock insertion (run r39, flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 292.9 to
-  414.6 ps against 350 ps and 141.8 ps across the hierarchy against 100 ps; ``scan_clk`` up to 440.4 ps against
-  350 ps.
-- Data slew over 320 ps on 104 pins at SS, the worst 389.5 ps on the downlink bus to the partitions (run r39).
-- IR drop on VSS 2.028% against the top's 2% share (Power).
-- DRC: M4.S.2 on 264 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
-  pins; every other rule passes beyond the stock classes. LVS passes at both levels (run r39).
-- The top's netlist: 8 registers lost their names in synthesis, so sign-off's comparison with the RTL does not
-  close on 3,412 registers of the uplink alignment.
+  for both the latest and the earliest arrival: at ``link_up`` of the partition by 5.5 ps at the slow corner to
+  6.6 ps at the fast corner, over the check's 5 ps (Views). Every check of the top's own views passes.
+- Supplies: one VDD-VSS short on M7 at (218.496, 7.377) um, where a VDD via stack of the top's grid lands inside a
+  partition strap that the grid builder had drawn outside its partition. The flow's fix keeps every partition strap
+  inside its partition; a layout built with it has not been judged yet.
+- Data slew over 320 ps on 10 pins at SS, the worst 385.1 ps at a delay cell in front of an SRAM address pin.
+- Timing: flat shift-mode hold at the fast corner, -5.9 ps at the partition's rewrite_data registers from the top's
+  port_vlan_id registers (sign-off, with the partitions by their views, reads +6.2 ps). Functional timing and
+  shift-mode setup pass flat too.
+- Clock insertion (flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 296.8 to 372.7 ps
+  against 350 ps and 116.4 ps across the hierarchy against 100 ps; ``scan_clk`` up to 442.6 ps against 350 ps.
+- DRC: M4.S.2 on 282 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
+  pins; every other rule passes beyond the stock classes.

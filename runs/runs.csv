@@ -5,7 +5,7 @@ r03,ru_port,place,-599.4,-68771.4,-59.8,,,3759.8,22614,68.2,early RTL copy; crc3
 r04,ru_port,place,145.2,0.0,-59.8,,,3564.6,20554,64.7,crc32_step as parity per bit; scan enable tree by tiles
 r05,ru_port,cts,-71.8,-282.0,-311.7,,,,,,stopped by RSZ-0060 after 4563 hold buffers
 r06,ru_port,cts,-207.3,-858.8,2.2,,,4401.7,26168,79.9,4502 HB4xp67 hold buffers; repair allowed to break setup
-r07,ru_port,gplace,,,,,,,,,checks seen failing on bad input: unmatched constraint, unconstrained endpoint, open supply, overlapping macro
+r07,ru_port,gplace,,,,,,,,,"checks seen failing on bad input: unmatched constraint, unconstrained endpoint, open supply, overlapping macro"
 r08,ru_port,place,174.0,0.0,-59.9,,,3531.7,20234,64.1,scan enable tree made in the database; SLVT 9.8%
 r09,ru_port,cts,-141.7,-1167.0,5.6,,,4280.2,27744,77.7,HB1xp67 only; 6406 hold buffers; core_clk skew 83 to 104 ps
 r10,ru_port,route,,,,38,,,,,global route stopped with GRT-0116 at 25% capacity reserve; 34% of tracks used; overflow at the south pin edge
@@ -35,7 +35,7 @@ r30,thames_fhm,groute,-249.3,-73529.2,-164.8,0,,16913.9,102481,51.3,tree buffers
 r31,thames_fhm,cts,5.3,0.0,12.1,,,16880.7,102005,51.2,tree leaves and branches by region; 4 hold buffers
 r31,thames_fhm,groute,-118.3,-32051.2,-139.6,0,,16880.7,102005,51.2,24.3% of tracks; top registers clocked at 382-647 ps on global routes
 r31,thames_fhm,grepair,-77.6,-3506.3,-64.1,,,17153.1,105538,52.0,repair on global routes; setup +10.1 before hold repair and the final reroute
-r32,thames_fhm,route,-24.7,-62.4,-24.3,,7720,26584.0,105538,80.6,resumed from the repaired database of r31; six detailed-route passes; the stage's report, whose corners lacked the extracted wires (read back: -206.0 setup, -25.0 hold); area with fill
+r32,thames_fhm,route,-24.7,-62.4,-24.3,,7720,26584.0,105538,80.6,"resumed from the repaired database of r31; six detailed-route passes; the stage's report, whose corners lacked the extracted wires (read back: -206.0 setup, -25.0 hold); area with fill"
 r32,thames_fhm,signoff,-206.0,,-310.6,,2379,16870.4,105538,77.4,sign-off checks in groups on the final database: setup func SS; hold shift SS (func FF -25.0); drc column = shorts; flat timing -223.9
 r33,thames_fhm,gplace,-329.7,-14664.1,-11.4,,,16272.7,96855,45.1,die 289.98 x 255.96 um (band of 20 um); margins beside the partition row blocked
 r33,thames_fhm,place,-41.3,-730.3,-11.7,,,16281.1,96892,45.1,
@@ -70,7 +70,7 @@ r36,thames_fhm,eco,10.4,0.0,7.8,,0,29692.5,103664,82.3,Vt swap on the routed dat
 r36a,thames_fhm,eco,,,,,,,,,incremental ECO trial (19 hold cells) without the cut-wire list: DRT-1231 at u_ul_framer.message[570]_reg/SE as the list predicted; second round stopped at the 45-minute limit
 r36b,thames_fhm,eco,,,,,,,,,incremental ECO trial with setup repair (+10.1 ps on estimates) and 19 hold cells: first pass without DRT-1231 and 2312 violations; stopped in the second pass for memory
 r36c,thames_fhm,eco,-44.1,-242.7,12.0,,0,29692.5,103683,82.3,incremental ECO trial: 19 hold cells; 47 nets routed again (9 cut inside their own pins); 0 violations after six passes; route session 43 min on 4 threads; sign-off routing check passes
-r37,ru_port,synth,,,,,,3170.0,21353,,synthesis keeps every RTL register (opt -keepdc, memory -nowiden, no FSM recoding)
+r37,ru_port,synth,,,,,,3170.0,21353,,"synthesis keeps every RTL register (opt -keepdc, memory -nowiden, no FSM recoding)"
 r37,ru_port,place,155.8,0.0,-59.8,,,3556.5,20445,57.5,
 r37,ru_port,cts,26.4,0.0,7.4,,,3702.6,21985,59.8,leaves of 32 and balancing at 50 ps kept after two trials with leaves of 24
 r37,ru_port,route,50.8,0.0,2.7,,,6187.2,22005,100.0,extraction read back into each corner; area with fill
@@ -80,7 +80,7 @@ r37,thames_fhm,synth,,,,,,14057.6,96264,,synthesis keeps every RTL register; par
 r37,thames_fhm,gplace,-88.9,-969.6,-11.3,,,16125.1,95163,44.7,core_clk and scan_clk pins above the core clock mux
 r37,thames_fhm,place,13.4,0.0,-11.4,,,16125.4,95165,44.7,
 r37,thames_fhm,cts,12.7,0.0,11.5,,,17203.4,102495,47.7,six stages below the core mux; core_clk 297.1 to 367.4 ps at top registers and SRAMs (placement parasitics)
-r37,thames_fhm,shift,5021.6,0.0,-26.0,,,18092.8,117745,50.1,shift-mode hold at FF repaired at 20 ps margin: 15,250 delay cells; -26.0 ps left where the nets are held for functional setup
+r37,thames_fhm,shift,5021.6,0.0,-26.0,,,18092.8,117745,50.1,"shift-mode hold at FF repaired at 20 ps margin: 15,250 delay cells; -26.0 ps left where the nets are held for functional setup"
 r37,thames_fhm,groute,-160.8,-13984.8,-14.3,0,,18092.8,117745,50.1,24.14% of tracks
 r37,thames_fhm,grepair,-7.3,-25.6,15.0,,,18146.0,118226,50.3,setup margin 20 ps; test nets repaired with case analysis lifted
 r38,ru_port,eco,20.7,0.0,8.2,,0,6187.2,22142,100.0,rerun from the ECO: 19 tree cells enlarged one size above 60 ps at SS; scan-input delay cells at their loads; 109 hold delay cells
@@ -112,3 +112,5 @@ r41,thames_fhm,shift,5021.4,0.0,13.0,,,17175.5,102179,47.6,release run
 r41,thames_fhm,groute,-33.6,-592.8,1.9,0,,17175.5,102179,47.6,22.10% of tracks
 r41,thames_fhm,grepair,7.6,0.0,13.1,,,17255.6,102856,47.8,slew margin 35%: 180 cells sized and 426 buffers on 324 nets
 r41,thames_fhm,routed,-93.6,-1069.9,4.1,,0,31140.9,102856,86.3,detailed route 0 violations after 33 passes (1 h 56 min on 12 threads); the ECO follows in the next session
+r41,thames_fhm,eco,13.9,0.0,6.2,,0,31140.9,102858,86.3,release run resumed in the next session; Vt swap of 397 cells to SLVT (-93.6 to +13.9 ps); one delay cell in each mode; incremental route 0 violations in 3 passes (24 min)
+r41,thames_fhm,final,13.9,0.0,6.2,,0,31140.9,102858,86.3,sign-off: SIGNOFF FAIL (one VDD-VSS short on M7 in routing and lvs; slew on 10 pins; M4.S.2 on SRAM abstracts; rtl ir and slack failed only on stale pending rows); the partition SIGNOFF PASS

@@ -3,33 +3,33 @@ ru_port,bench_dl_latency_cycles,11
 ru_port,bench_dl_words_per_cycle,1
 ru_port,bench_ul_prb_cycles,6
 ru_port,bench_ul_window_ns,1050
-ru_port,cell_area_um2,3682.27
+ru_port,cell_area_um2,3681.42
 ru_port,core_area_um2,6187.17
 ru_port,die_area_um2,6429.78
 ru_port,excepted_endpoints,525
 ru_port,exceptions,14
-ru_port,hold_slack_ns,0.007925
+ru_port,hold_slack_ns,0.008383
 ru_port,max_delays_ns,0.8
 ru_port,period_ns,0.9697
-ru_port,power_mw,3.87074
-ru_port,setup_slack_ns,0.012351
+ru_port,power_mw,3.87728
+ru_port,setup_slack_ns,0.011693
 ru_port,synth_cells,21353
 ru_port,timed_endpoints,22618
-ru_port,wire_length_um,131875
+ru_port,wire_length_um,131791
 thames_fhm,bench_dl_latency_cycles,11
 thames_fhm,bench_dl_words_per_cycle,1
 thames_fhm,bench_ul_prb_cycles,6
 thames_fhm,bench_ul_window_ns,1050
-thames_fhm,cell_area_um2,16959.5
+thames_fhm,cell_area_um2,16964.9
 thames_fhm,core_area_um2,73048.7
 thames_fhm,die_area_um2,74223.3
 thames_fhm,excepted_endpoints,216
 thames_fhm,exceptions,19
-thames_fhm,hold_slack_ns,-0.006857
+thames_fhm,hold_slack_ns,0.006167
 thames_fhm,max_delays_ns,0.8
 thames_fhm,period_ns,0.9697
-thames_fhm,power_mw,97.1584
-thames_fhm,setup_slack_ns,0.011253
-thames_fhm,synth_cells,96248
-thames_fhm,timed_endpoints,103632
-thames_fhm,wire_length_um,963802
+thames_fhm,power_mw,97.8666
+thames_fhm,setup_slack_ns,0.013937
+thames_fhm,synth_cells,96477
+thames_fhm,timed_endpoints,103828
+thames_fhm,wire_length_um,934998
