@@ -112,6 +112,10 @@ RTL_FILES_ru_port ?= $(shell python3 -c 'import json; print(" ".join(json.load(o
 ECO_FILES := flow/lib/eco.tcl flow/lib/eco_incremental.tcl flow/lib/eco_route.tcl flow/lib/eco_vt.tcl flow/lib/extract.tcl
 # levels whose ECO stage adds the repair passes of flow/lib/eco_repair.tcl (below)
 REPAIR_ECO_LEVELS := thames_fhm
+# what the top ECO's flat session reads beside its own netlist and extraction: the partition's netlist and
+# parasitics from the views folder, and the flat scripts
+ECO_FLAT_FILES = flow/scripts/flat_sta.tcl flow/scripts/flat_hold_entries.tcl flow/scripts/eco_flat.tcl \
+  $(SDC_thames_fhm) $(BLOCK_VIEWS)/ru_port.v $(BLOCK_VIEWS)/ru_port.spef
 
 # per level: sources, stages and their inputs
 define level
@@ -158,7 +162,7 @@ $(foreach name,$(LEVELS),$(eval COMMON_$(name) := flow/lib/open.tcl flow/lib/che
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
 
 $(eval $(call stamp,ru_port,views,flow/lib/open.tcl flow/lib/check.tcl flow/lib/views.tcl flow/ru_port/setup.tcl $(SDC_ru_port) $(BUILD)/ru_port/$(ABSTRACT_FROM).odb))
-$(PARTITION_VIEWS) $(BUILD)/ru_port/views/ru_port_typical.lib &: $(BUILD)/ru_port/views.hash
+$(PARTITION_VIEWS) $(BUILD)/ru_port/views/ru_port_typical.lib $(BUILD)/ru_port/views/ru_port.v &: $(BUILD)/ru_port/views.hash
 	mkdir -p $(BUILD)/ru_port/views
 	for corner in slow typical fast; do \
 	  LEVEL=ru_port STAGE=views BUILD_DIR=$(BUILD)/ru_port SDC_FILE=$(SDC_ru_port) VIEW_CORNER=$$corner \
@@ -170,6 +174,11 @@ ru_port-views: $(PARTITION_VIEWS)
 
 # the partition's layout, which the top's stream places four times; copied whenever the partition streams again
 $(BUILD)/ru_port/views/ru_port.gds: $(BUILD)/ru_port/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# the partition's parasitics, which the top ECO's flat session reads with the views' netlist
+$(BUILD)/ru_port/views/ru_port.spef: $(BUILD)/ru_port/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -191,11 +200,19 @@ thames_fhm-shift: $(BUILD)/thames_fhm/shift.odb
 ECO_SESSION = cd $(CURDIR) && LEVEL=$(1) STAGE=eco BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS)
 define repair_eco
 $(call stamp,$(1),eco,$(COMMON_$(1)) $(BUILD)/$(1)/routed.odb $(ECO_FILES) flow/$(1)/eco.tcl flow/lib/eco_repair.tcl \
-  flow/lib/eco_wires.tcl)
+  flow/lib/eco_wires.tcl flow/lib/eco_netlist.tcl $(ECO_FLAT_FILES))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.hash
 	rm -f $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/vt.odb
 	{ $(ECO_SESSION) $(call LEVEL_OPENROAD,$(1)) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$(1)/eco.log > /dev/null && \
 	  mv $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/vt.odb && cp $(BUILD)/$(1)/eco.figures $(BUILD)/$(1)/vt.figures && \
+	  $(ECO_SESSION) $(call LEVEL_OPENROAD,$(1)) flow/lib/eco_netlist.tcl 2>&1 | tee $(BUILD)/$(1)/eco_netlist.log > /dev/null && \
+	  mkdir -p $(BUILD)/$(1)/eco_flat && \
+	  for mode in func shift; do \
+	    FLAT_MODE=$$$$mode FLAT_CORNER=fast FLAT_DIR=$(BUILD)/$(1)/eco_flat TOP_NETLIST=$(BUILD)/$(1)/vt.v \
+	      TOP_SPEF=$(BUILD)/$(1)/routed.spef PORT_NETLIST=$(BLOCK_VIEWS)/ru_port.v PORT_SPEF=$(BLOCK_VIEWS)/ru_port.spef \
+	      sta -no_init -no_splash -threads 1 -exit flow/scripts/eco_flat.tcl > $(BUILD)/$(1)/eco_flat/$$$$mode.log 2>&1 \
+	      || exit 1; \
+	  done && \
 	  $(ECO_SESSION) ECO_PASS=func $(call LEVEL_OPENROAD,$(1)) flow/lib/eco_repair.tcl 2>&1 | tee $(BUILD)/$(1)/eco_func.log > /dev/null && \
 	  $(ECO_SESSION) ECO_PASS=shift SIGNOFF_MODE=shift $(call LEVEL_OPENROAD,$(1)) flow/lib/eco_repair.tcl 2>&1 \
 	    | tee $(BUILD)/$(1)/eco_shift.log > /dev/null && \

@@ -116,12 +116,80 @@ proc insert_hold_cells {margin setup_floor skip} {
   return $inserted
 }
 
+# Delay cells at the partition entries of flat hold misses (flow/scripts/flat_hold_entries.tcl, run on the Vt-swapped
+# netlist and the routed extraction with the partition's netlist and parasitics). This session times each partition
+# by its view, whose hold checks lack the partition's derates, so each entry's pin gets cells until its slack here
+# has risen by what the entry lacks flat. Each line: the driving top-level pin or port, the partition, the lack in ps.
+proc insert_entry_cells {entries_file setup_floor skip} {
+  if {![file readable $entries_file]} {
+    error "eco: no flat hold entries in $entries_file"
+  }
+  if {[catch {check_placement} message]} {
+    puts "eco: placement not legal yet ($message)"
+  }
+  set cell [lindex [get_lib_cells */$::eco_hold_cell] 0]
+  set block [ord::get_db_block]
+  set source [open $entries_file]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  set inserted 0
+  set skipped 0
+  set entries 0
+  foreach line $lines {
+    if {$line eq {}} {
+      continue
+    }
+    if {[llength $line] != 3 || ![string is double [lindex $line 2]]} {
+      error "eco: unparsed line of $entries_file: $line"
+    }
+    lassign $line driver partition lack
+    incr entries
+    set sta_pin [get_pins -quiet $driver]
+    if {$sta_pin ne {}} {
+      set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    } else {
+      set bterm [$block findBTerm $driver]
+      if {$bterm eq "NULL"} {
+        error "eco: flat hold entry from $driver, which is neither a pin nor a port of the top"
+      }
+      set net [$bterm getNet]
+    }
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq $partition} {
+        set load [get_pins $partition/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$load eq {}} {
+      error "eco: the net of $driver reaches no pin of $partition"
+    }
+    set name [get_full_name $load]
+    if {[dict exists $skip $name]} {
+      incr skipped
+      continue
+    }
+    set target [expr {[get_property $load slack_min] + $lack}]
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    set count 0
+    while {[get_property $load slack_min] < $target && [get_property $load slack_max] > $setup_floor && $count < 4} {
+      set label eco_${::pass}_entry_[regsub -all {\W} $name _]_[incr count]
+      insert_buffer -buffer_cell $cell -load_pins $load -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $label -net_name ${label}_net
+      incr inserted
+    }
+  }
+  puts "eco: $entries flat hold entries into the partitions ($::mode), $skipped left for lack of functional setup\
+    room, $inserted delay cells"
+  return $inserted
+}
+
 if {$pass eq "func"} {
   # Slew is not repaired here. On run r39's routed top (run r40) the repair on the extraction fixed 104 of 112 pins
   # by sizing 37 drivers and adding 31 buffers, but the incremental detailed route took the new and changed nets
   # round the crowded band between the partitions and the banks, up to three times their length, and the routed
   # result read 110 slew misses and -162.0 ps of setup. The route stage's repair on global routes keeps the margin
   # for slew (flow/thames_fhm/route.tcl).
+  insert_entry_cells $build/eco_flat/func_fast.hold_entries [expr {$eco_setup_margin + 50}] {}
   insert_hold_cells $eco_hold_margin [expr {$eco_setup_margin + 50}] {}
 
   # Setup by Vt swap where the delay cells cost it: each round moves the cells of every path under the margin to SLVT.
@@ -176,6 +244,7 @@ if {$pass eq "func"} {
     }
   }
   close $source
+  insert_entry_cells $build/eco_flat/shift_fast.hold_entries [expr {$eco_setup_margin + 50}] $tight
   insert_hold_cells $eco_shift_hold_margin [expr {$eco_setup_margin + 50}] $tight
 }
 report_stage eco_${pass}_placed
