@@ -182,8 +182,13 @@ on this run's final databases (OpenSTA, shift mode, fast corner, the flow's cons
 
 So 8.8 ps of the 13.0 ps gap is the 5% derate inside the partition, which a check arc of the view does not take
 (the view is written with derates set aside, and STA derates delays, not checks). In the view, 482 of the 2,400
-timed partition input pins hold by less than 18 ps in shift mode at FF, and 24 by less than 13 ps. No flow change
-addresses it yet.
+timed partition input pins hold by less than 18 ps in shift mode at FF, and 24 by less than 13 ps.
+
+Commit 9d2eeb5 makes the top's ECO run flat timing at the fast corner on its Vt-swapped netlist and list the
+partition entries of the flat hold misses with the delay each lacks (flow/scripts/flat_hold_entries.tcl); its
+repair passes add delay cells at those partition pins. On this run's Vt-swapped database (the repair passes
+only, in a scratch folder) it found 0 entries in func mode and 85 in shift mode, lacking up to 10.9 ps, and added
+84 delay cells. Routing, extraction and flat timing of such a layout have not run yet.
 
 Hand-off
 --------
@@ -206,7 +211,8 @@ Still open after run r41
 - Data slew on 10 pins (electrical): the ECO's delay cell fixed in commit 3b86539; the shift stage's delay cells
   and the downlink nets to u_port0 not yet.
 - M4.S.2 on the kit's SRAM abstracts ('tool:' row; 282 edges in run r41, all on SRAM shapes).
-- Flat timing: shift hold at u_port1's rewrite_data, -5.9 ps at the fast corner.
+- Flat timing: shift hold at u_port1's rewrite_data, -5.9 ps at the fast corner; the ECO's flat entries of commit
+  9d2eeb5 are untried on a routed layout.
 - Clock trees: core_clk and scan_clk insertion, and core_clk across the hierarchy.
 - The partition's ``link_up`` figures in its views (check_views), 5.5 to 6.6 ps against 5 ps.
 

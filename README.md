@@ -74,7 +74,8 @@ Open, each in signoff/pending with its figure and cause:
   (fixed in commit 3b86539, not built yet) and at two delay cells of the shift stage;
 - M4.S.2 on the kit's SRAM abstracts ('tool:'; flow/scripts/sram_pin_markers.py stands in);
 - flat shift-mode hold at u_port1's rewrite_data registers, -5.9 ps at FF, which sign-off's view-based timing
-  does not see;
+  does not see, since a check of the partition's view takes no derate; from commit 9d2eeb5 the top's ECO adds
+  delay cells at the partition entries of flat hold misses (not yet routed or judged);
 - the clock insertion: core_clk and scan_clk over 350 ps, core_clk 116.4 ps across the hierarchy;
 - the partition's `link_up` figures in its hand-off views, 5.5 to 6.6 ps early against the check's 5 ps.
 
