@@ -114,3 +114,6 @@ r41,thames_fhm,grepair,7.6,0.0,13.1,,,17255.6,102856,47.8,slew margin 35%: 180 c
 r41,thames_fhm,routed,-93.6,-1069.9,4.1,,0,31140.9,102856,86.3,detailed route 0 violations after 33 passes (1 h 56 min on 12 threads); the ECO follows in the next session
 r41,thames_fhm,eco,13.9,0.0,6.2,,0,31140.9,102858,86.3,release run resumed in the next session; Vt swap of 397 cells to SLVT (-93.6 to +13.9 ps); one delay cell in each mode; incremental route 0 violations in 3 passes (24 min)
 r41,thames_fhm,final,13.9,0.0,6.2,,0,31140.9,102858,86.3,sign-off: SIGNOFF FAIL (one VDD-VSS short on M7 in routing and lvs; slew on 10 pins; M4.S.2 on SRAM abstracts; rtl ir and slack failed only on stale pending rows); the partition SIGNOFF PASS
+r42,thames_fhm,cts,9.1,0.0,12.9,,,17131.4,101423,47.5,top rebuilt from its floorplan at commit 9bb17ba (partition straps inside their partitions) on run r41's synthesis and partition views; place +5.2 and cts identical to run r41
+r42,thames_fhm,grepair,7.4,0.0,13.1,,,17255.6,102856,47.8,global route and repair as run r41 (+7.6 there)
+r42,thames_fhm,routed,-101.7,-1277.3,4.2,,0,31140.9,102856,86.3,detailed route 0 violations (09:53 to 11:48 on 12 threads); the ECO was stopped at the session's end and runs again with commit 9d2eeb5
