@@ -51,6 +51,9 @@ if {$pass eq "report"} {
     report_stage eco
   }
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations ($mode)"
+  set_max_transition $eco_slew_limit [current_design]
+  puts "eco: [sta::max_slew_violation_count] pins over $eco_slew_limit ps of slew at any corner, partition inputs\
+    included ($mode)"
   exit
 }
 
@@ -183,14 +186,127 @@ proc insert_entry_cells {entries_file setup_floor skip} {
   return $inserted
 }
 
+# Nets whose slew at SS lies over the target at any pin, as driver and load names, read from the slew report with
+# the target as the design's limit. The partition's timing view carries no transition limit, so the library's own
+# limit leaves the partitions' input pins unchecked; the design's limit covers them.
+proc slew_violator_nets {target} {
+  set_max_transition $target [current_design]
+  set report [file join $::build eco_slew_$::pass.rpt]
+  report_check_types -max_slew -violators -corner slow -no_line_splits -digits 1 > $report
+  set source [open $report]
+  set lines [split [read $source] \n]
+  close $source
+  set nets {}
+  foreach line $lines {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is double [lindex $line 2]]} {
+      error "eco: unparsed line of $report: $line"
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq {}} {
+      error "eco: no pin [lindex $line 0] from $report"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# a net's driver location and the centre of its loads, in dbu
+proc net_ends {net} {
+  set driver {}
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [list $x $y]
+    } else {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$driver eq {} || $loads == 0} {
+    return {}
+  }
+  return [list {*}$driver [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+}
+
+# Buffers on the nets with a pin over the slew target and at most max_loads loads, partition inputs included. The
+# partition's view carries no transition limit, so neither the route stage's repair nor sign-off limits the slew that
+# reaches a partition. Each buffer drives all of a net's loads from halfway between the driver and their centre, so
+# that the two new nets run along the old wire. A net still over the target in the next round gets another buffer.
+# Nets with more loads are left alone: on run r42's routed top they were the scan-enable nets of about 60 registers,
+# at up to 313.6 ps, which one more buffer made slower (345.1 ps). Returns the number of buffers.
+proc insert_slew_buffers {target cell max_loads rounds} {
+  if {[catch {check_placement} message]} {
+    puts "eco: placement not legal yet ($message)"
+  }
+  set master [lindex [get_lib_cells */$cell] 0]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set buffered 0
+    set wide 0
+    foreach net [slew_violator_nets $target] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        error "eco: slew over $target ps on [$net getSigType] net [$net getName]"
+      }
+      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$loads > $max_loads} {
+        incr wide
+        continue
+      }
+      set ends [net_ends $net]
+      if {$ends eq {}} {
+        error "eco: net [$net getName] over the slew target has no driver or no load"
+      }
+      lassign $ends driver_x driver_y load_x load_y
+      set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+      set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+      set label eco_slew_[incr inserted]
+      puts "eco: $label on [$net getName], $loads loads, at ($x, $y) um"
+      insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list $x $y] \
+        -buffer_name $label -net_name ${label}_net
+      incr buffered
+    }
+    puts "eco: slew round $round, $buffered nets over $target ps at SS buffered, $wide with more than $max_loads\
+      loads left"
+    if {$buffered == 0} {
+      break
+    }
+  }
+  puts "eco: $inserted slew buffers ($cell)"
+  return $inserted
+}
+
 if {$pass eq "func"} {
-  # Slew is not repaired here. On run r39's routed top (run r40) the repair on the extraction fixed 104 of 112 pins
-  # by sizing 37 drivers and adding 31 buffers, but the incremental detailed route took the new and changed nets
-  # round the crowded band between the partitions and the banks, up to three times their length, and the routed
-  # result read 110 slew misses and -162.0 ps of setup. The route stage's repair on global routes keeps the margin
-  # for slew (flow/thames_fhm/route.tcl).
+  # Slew: a repair_design on the extraction (run r40) sized 37 drivers and added 31 buffers wherever it chose, and the
+  # incremental route took the new nets round the crowded band up to three times their length. The buffers here go
+  # on the line of the old wire instead, ahead of the Vt swap, which then recovers the setup they cost.
   insert_entry_cells $build/eco_flat/func_fast.hold_entries [expr {$eco_setup_margin + 50}] {}
   insert_hold_cells $eco_hold_margin [expr {$eco_setup_margin + 50}] {}
+  insert_slew_buffers $eco_slew_target $eco_slew_buffer $eco_slew_max_loads 3
 
   # Setup by Vt swap where the delay cells cost it: each round moves the cells of every path under the margin to SLVT.
   # The cells are swapped directly, as in flow/lib/eco_vt.tcl, so that an unchanged cell keeps its wires.

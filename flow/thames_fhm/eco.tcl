@@ -30,3 +30,12 @@ set eco_annotate_corners 1
 # 30 ps). On run r39's routed database (run r40) the passes left shift-mode hold at the apb registers met.
 set eco_shift_hold_margin 5
 set eco_shift_setup_room 60
+
+# Slew at SS on the routed top of run r42: 5 cell pins over the library's 320 ps, and 65 partition input pins, which
+# the partition's view leaves without a limit, up to 839.6 ps at a scan input of u_port3 and 468.5 ps on the
+# downlink bus to u_port0. The pass buffers every net with a pin over the target on placement estimates, which
+# keeps 40 ps for the incremental route's wires.
+set eco_slew_limit 320
+set eco_slew_target 280
+set eco_slew_buffer BUFx4f_ASAP7_75t_R
+set eco_slew_max_loads 4
