@@ -216,97 +216,102 @@ proc slew_violator_nets {target} {
   return [dict values $nets]
 }
 
-# a net's driver location and the centre of its loads, in dbu
-proc net_ends {net} {
-  set driver {}
-  set sum_x 0
-  set sum_y 0
-  set loads 0
+# the cell that drives a net, or nothing for a net driven by a port
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
     if {[$iterm isOutputSignal]} {
-      set driver [list $x $y]
-    } else {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
+      return [$iterm getInst]
     }
   }
-  foreach bterm [$net getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[$bterm getIoType] eq "INPUT"} {
-      set driver [list $x $y]
-    } else {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
-    }
-  }
-  if {$driver eq {} || $loads == 0} {
-    return {}
-  }
-  return [list {*}$driver [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]]
+  return {}
 }
 
-# Buffers on the nets with a pin over the slew target and at most max_loads loads, partition inputs included. The
-# partition's view carries no transition limit, so neither the route stage's repair nor sign-off limits the slew that
-# reaches a partition. Each buffer drives all of a net's loads from halfway between the driver and their centre, so
-# that the two new nets run along the old wire. A net still over the target in the next round gets another buffer.
-# Nets with more loads are left alone: on run r42's routed top they were the scan-enable nets of about 60 registers,
-# at up to 313.6 ps, which one more buffer made slower (345.1 ps). Returns the number of buffers.
-proc insert_slew_buffers {target cell max_loads rounds} {
-  if {[catch {check_placement} message]} {
-    puts "eco: placement not legal yet ($message)"
+# a cell's SLVT twin, or nothing for a register, a cell at SLVT already or one without a twin
+proc faster_master {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+    return {}
   }
-  set master [lindex [get_lib_cells */$cell] 0]
-  set inserted 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set buffered 0
-    set wide 0
-    foreach net [slew_violator_nets $target] {
-      if {[$net getSigType] ne "SIGNAL"} {
-        error "eco: slew over $target ps on [$net getSigType] net [$net getName]"
-      }
-      set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-      if {$loads > $max_loads} {
-        incr wide
-        continue
-      }
-      set ends [net_ends $net]
-      if {$ends eq {}} {
-        error "eco: net [$net getName] over the slew target has no driver or no load"
-      }
-      lassign $ends driver_x driver_y load_x load_y
-      set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
-      set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
-      set label eco_slew_[incr inserted]
-      puts "eco: $label on [$net getName], $loads loads, at ($x, $y) um"
-      insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list $x $y] \
-        -buffer_name $label -net_name ${label}_net
-      incr buffered
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL"} {
+    return {}
+  }
+  return $faster
+}
+
+# Slew over the target on nets with a pin over it, partition inputs included: the driver goes to SLVT, or, where it
+# is at SLVT already, the drivers of its inputs do, which sharpens the edge that it passes on. The partition's view
+# carries no transition limit, so neither the route stage's repair nor sign-off limits the slew that reaches a
+# partition. A flavour keeps every wire: buffers on these nets (run r42b, 146 on placement estimates) were routed up
+# to six times the straight distance by the incremental route through the band between the partitions and the
+# banks, and the result read -298.9 ps of setup and 194 pins over 320 ps. Returns the number of cells changed.
+proc swap_for_slew {target} {
+  set swapped 0
+  set nets [slew_violator_nets $target]
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      continue
     }
-    puts "eco: slew round $round, $buffered nets over $target ps at SS buffered, $wide with more than $max_loads\
-      loads left"
-    if {$buffered == 0} {
-      break
+    set cells [list $driver]
+    if {[faster_master $driver] eq {}} {
+      set cells {}
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] eq "SIGNAL"} {
+          set fanin [net_driver $input]
+          if {$fanin ne {}} {
+            lappend cells $fanin
+          }
+        }
+      }
+    }
+    foreach inst $cells {
+      set faster [faster_master $inst]
+      if {$faster ne {}} {
+        $inst swapMaster $faster
+        incr swapped
+      }
     }
   }
-  puts "eco: $inserted slew buffers ($cell)"
-  return $inserted
+  set left [slew_violator_nets $target]
+  puts "eco: [llength $nets] nets over $target ps of slew at SS, $swapped cells to SLVT, [llength $left] nets left"
+
+  # A driver with a cell pin still over the library's own limit goes to the next drive strength of its function.
+  # A resized cell is placed and routed again with its nets, so this stays with the few nets that sign-off judges
+  # and the flavours could not mend; with a design limit far above it the library's limit alone applies.
+  foreach net [slew_violator_nets 1e6] {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![regexp {^([A-Z0-9]+)x(\d+)(_ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> stem drive flavour]} {
+      continue
+    }
+    foreach stronger {2 3 4 5 6 8 10 12 16} {
+      set master [[ord::get_db] findMaster ${stem}x${stronger}$flavour]
+      if {$stronger > $drive && $master ne "NULL"} {
+        puts "eco: [$driver getName] resized from [[$driver getMaster] getName] to [$master getName]"
+        $driver swapMaster $master
+        incr swapped
+        break
+      }
+    }
+  }
+  set left [slew_violator_nets $target]
+  foreach net $left {
+    set driver [net_driver $net]
+    puts "eco: slew over $target ps left on [$net getName], driven by\
+      [expr {$driver eq {} ? "a port" : "[$driver getName] ([[$driver getMaster] getName])"}]"
+  }
+  return $swapped
 }
 
 if {$pass eq "func"} {
-  # Slew: a repair_design on the extraction (run r40) sized 37 drivers and added 31 buffers wherever it chose, and the
-  # incremental route took the new nets round the crowded band up to three times their length. The buffers here go
-  # on the line of the old wire instead, ahead of the Vt swap, which then recovers the setup they cost.
+  # Slew: a repair_design on the extraction (run r40) sized 37 drivers and added 31 buffers, and the incremental
+  # route took the new nets round the crowded band up to three times their length; buffers on the line of the old
+  # wire fared no better (run r42b). The pass swaps flavours instead. It follows the delay cells, since an
+  # insert_buffer after a swap stops with EST-0104 (inconsistent parasitics state).
   insert_entry_cells $build/eco_flat/func_fast.hold_entries [expr {$eco_setup_margin + 50}] {}
   insert_hold_cells $eco_hold_margin [expr {$eco_setup_margin + 50}] {}
-  insert_slew_buffers $eco_slew_target $eco_slew_buffer $eco_slew_max_loads 3
+  swap_for_slew $eco_slew_target
 
   # Setup by Vt swap where the delay cells cost it: each round moves the cells of every path under the margin to SLVT.
   # The cells are swapped directly, as in flow/lib/eco_vt.tcl, so that an unchanged cell keeps its wires.

@@ -33,9 +33,6 @@ set eco_shift_setup_room 60
 
 # Slew at SS on the routed top of run r42: 5 cell pins over the library's 320 ps, and 65 partition input pins, which
 # the partition's view leaves without a limit, up to 839.6 ps at a scan input of u_port3 and 468.5 ps on the
-# downlink bus to u_port0. The pass buffers every net with a pin over the target on placement estimates, which
-# keeps 40 ps for the incremental route's wires.
+# downlink bus to u_port0. The ECO aims 40 ps under the library's limit.
 set eco_slew_limit 320
 set eco_slew_target 280
-set eco_slew_buffer BUFx4f_ASAP7_75t_R
-set eco_slew_max_loads 4
