@@ -117,3 +117,6 @@ r41,thames_fhm,final,13.9,0.0,6.2,,0,31140.9,102858,86.3,sign-off: SIGNOFF FAIL 
 r42,thames_fhm,cts,9.1,0.0,12.9,,,17131.4,101423,47.5,top rebuilt from its floorplan at commit 9bb17ba (partition straps inside their partitions) on run r41's synthesis and partition views; place +5.2 and cts identical to run r41
 r42,thames_fhm,grepair,7.4,0.0,13.1,,,17255.6,102856,47.8,global route and repair as run r41 (+7.6 there)
 r42,thames_fhm,routed,-101.7,-1277.3,4.2,,0,31140.9,102856,86.3,detailed route 0 violations (09:53 to 11:48 on 12 threads); the ECO was stopped at the session's end and runs again with commit 9d2eeb5
+r42,thames_fhm,eco,14.8,0.0,5.4,,0,31140.9,102906,86.3,commits 3b86539 and 9d2eeb5; Vt swap of 395 cells (-101.7 to +14.8 ps); shift pass 48 delay cells at flat hold entries into the partitions; incremental route 0 violations (17 min); 4 slew pins over 320 ps
+r42,thames_fhm,final,14.8,0.0,5.4,,0,31140.9,102906,86.3,sign-off -j6: SIGNOFF OPEN with 27 passed (routing and lvs clean: the short is gone); open drc (M4.S.2 on SRAM abstracts) and electrical (4 pins at SS); flat timing passes (shift hold +4.9 ps at FF)
+r42b,thames_fhm,eco,-298.9,-8424.4,5.4,,0,31140.9,103052,86.3,run r42's routed database with commit 8a385a5: 146 slew buffers; incremental route 0 violations but new nets up to five times their distance; 194 slew pins over 320 ps; not taken further
