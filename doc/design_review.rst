@@ -291,10 +291,12 @@ is an estimate.
        top passes ``constrained`` too. On run r37's clock-tree database scan_clk reaches the partition pins at
        166.5 ps, and the partitions' views give 170 to 247 ps from pin to register, so their registers take it at
        about 336 to 413 ps: over 350 ps, since the partitions' own scan path is about 57 ps longer than the plan's
-       190 ps (runs/r37_rebuild.rst).
+       190 ps (runs/r37_rebuild.rst). Flat timing of run r42c's final views (flow/scripts/flat_sta.tcl) passes in
+       both modes, shift hold +4.9 ps at FF, after the ECO's delay cells at the partition entries of flat hold
+       misses (run r41: -5.9 ps; runs/r42_rebuild.rst).
    * - R2
      - clock-tree stage of runs r37 to r39 (flow/scripts/clock_stage.tcl, SS with the late derate); flat clock
-       trees of the final views of runs r39 and r41 (flow/scripts/clock_trees.py)
+       trees of the final views of runs r39, r41 and r42c (flow/scripts/clock_trees.py)
      - In run r37 core_clk reached the top's registers and SRAMs at 297.1 to 367.4 ps and the partition pins at
        168.1 ps. In run r38, with halos round the macros, it reached the top's registers at 289.7 to 357.6 ps and
        the SRAMs at 306.0 to 344.0 ps; in run r39 at 295.6 to 364.6 ps and 317.5 to 340.5 ps, the partition pins
@@ -303,8 +305,9 @@ is an estimate.
        across the hierarchy against 100 ps, and scan_clk reaches the partition pins at 165.1 to 169.6 ps and every
        register at up to 440.4 ps against 350 ps. On run r41's final layout, the same way, core_clk reaches the
        top's registers and SRAMs at 296.8 to 372.7 ps and spans 116.4 ps across the hierarchy, and scan_clk reaches
-       the partition pins at 160.8 to 171.0 ps and every register at up to 442.6 ps. The restated budget is not met
-       (runs/r39_rebuild.rst, runs/r41_release.rst).
+       the partition pins at 160.8 to 171.0 ps and every register at up to 442.6 ps; on run r42c's, 297.4 to 372.3
+       ps, 115.3 ps, 160.3 to 172.2 ps and 444.4 ps. The restated budget is not met (runs/r39_rebuild.rst,
+       runs/r41_release.rst, runs/r42_rebuild.rst).
    * - R3
      - run r37 floorplan and goals
      - The die is 289.98 x 255.96 um (74,223.3 um2 against the goal of 74,230 um2); the top's cells start at

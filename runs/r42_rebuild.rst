@@ -33,7 +33,8 @@ Run    Slew pass                                Setup   TNS       Hold  Shift   
 r42    none                                     +14.8   0.0       +5.4  +5.3    4         0 violations, 17 min
 r42b   146 BUFx4f at the middle of each net     -298.9  -8,424.4  +5.4  +4.2    194       0 violations in 5
                                                                                           passes, 16 min
-r42c   flavour swap, one cell resized           (below)
+r42c   201 cells to SLVT, one cell resized      +14.8   0.0       +5.4  +5.3    0         0 violations in 17
+                                                                                          passes, 27 min
 ====== ======================================== ======= ========= ===== ======= ========= ====================
 
 In every run the functional pass found no flat hold entry and one endpoint under 5 ps, and the shift pass found
@@ -109,3 +110,66 @@ every wire: the driver of each net over 280 ps goes to SLVT, or the drivers of i
 already, and a driver whose cell pin stays over 320 ps goes to the next drive strength. On run r42's Vt database
 (the functional pass alone, in a scratch folder) it swapped 201 cells, left one cell pin over 320 ps (_113940_ at
 325.4 ps, then resized from AO221x1 to AO221x2) and 17 partition input pins over 320 ps.
+
+Run r42c ran the whole ECO stage of commit 533bf40 on run r42's routed database. Its functional pass swapped 201
+cells to SLVT and resized _113940_ (AO221x1 to AO221x2, the one cell pin still over 320 ps); the ECO's report
+counted 0 cell pins over the limit at any corner in either mode, and 19 partition input pins over 320 ps (65 on
+the routed database). The incremental route started from 5,876 violations (run r42: 394) and reached 0 in its
+17th pass, 27 minutes. The pass removed the wires of the resized cell's nets and of the delay cells' nets only,
+and the swapped cells kept theirs; why the route started from 15 times run r42's violations was not traced. SLVT
+went from 12.7% to 12.9% of the cells.
+
+The earlier order of the pass, the swap ahead of the delay cells, stopped in the scratch trials at the first
+insert_buffer after the swap with EST-0104 (inconsistent parasitics state); the pass now follows the delay cells,
+as the setup swap already did.
+
+Sign-off of run r42c
+--------------------
+
+``signoff run signoff/thames_fhm.toml -j 10 --record`` on run r42c's final database (15:40 to 16:08), with the
+pending rows of commit d50b10c (the short, flat timing and data slew rows removed)::
+
+    PASS  electrical   13 of 13 items passed, 533 s
+    PASS  routing      5 of 5 items passed, 1091 s
+    OPEN  drc          3 of 4 items passed, 1475 s
+            fail rule/M4.S.2: 282 of 'Min. horizontal spacing between M4 : 40nm' ...
+    SIGNOFF OPEN thames_fhm (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+Every check but drc passed. Setup +14.8 ps at SS, hold +5.4 ps at FF in both modes, IR drop VDD 1.192% and VSS
+1.504%, clock pin slew at TT 45.9 ps, power 97.90 mW, coverage 98.99% and 98.88%, mutants 90.0% and 90.0%. The drc
+markers are the 282 M4.S.2 edges on the kit's SRAM abstracts of the 'tool:' row, as in runs r39 and r41.
+
+Run r42's own whole run (-j 6 --record, 13:56 to 14:51, pending rows of the short and flat timing removed) said
+SIGNOFF OPEN with 27 checks passed and drc and electrical open; its electrical items listed the 4 pins above.
+
+Project checks of run r42c, each command of ``make project-checks`` run by hand on the same files
+(runs/r42c_project_checks_excerpt.txt):
+
+=============================== ==========================================================================
+Check                           Result
+=============================== ==========================================================================
+flat timing                     func setup +14.8 ps, func hold +5.4 ps (fast), shift hold +4.9 ps (fast):
+                                pass
+clock trees (slow corner)       core_clk at the top's registers and SRAMs 297.4 to 372.3 ps (limit 350),
+                                115.3 ps across the hierarchy (limit 100); scan_clk at every register up to
+                                444.4 ps (limit 350), at the partition pins 160.3 to 172.2 ps (about 150):
+                                MISS, unchanged by the ECO
+Gray buses, SLVT, floorplan     pass; SLVT 12.9% (top), 11.7% with the partitions
+alignment window                1,050 ns from the bench, 1,146.9 ns of bank space: pass
+scan shift                      partition 3 chains, 5,549 flops; top 16 chains, 45,693 flops: pass
+four-state reset                pass
+SRAM pin markers                282 of 282 M4.S.2 edges on SRAM pin and supply rectangles: pass
+=============================== ==========================================================================
+
+``make handoff`` was not run on runs r42 or r42c.
+
+What was not done
+-----------------
+
+The partition was not rebuilt; both runs use run r41's partition and its views. The top was not built from a clean
+checkout: the stages up to the detailed route ran once (run r42), and runs r42b and r42c are ECO stages on its
+routed database in a second build folder holding copies of those stages' products. The route stage does not yet
+see the slew at the partitions' inputs, and 19 partition input pins stay over 320 ps in run r42c (sign-off does not
+judge them). The commit after 533bf40 changes one comment of flow/lib/eco_repair.tcl ("up to five times" in place of
+"up to six times", after the four nets above were measured) and nothing that the ECO runs.

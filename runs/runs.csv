@@ -120,3 +120,5 @@ r42,thames_fhm,routed,-101.7,-1277.3,4.2,,0,31140.9,102856,86.3,detailed route 0
 r42,thames_fhm,eco,14.8,0.0,5.4,,0,31140.9,102906,86.3,commits 3b86539 and 9d2eeb5; Vt swap of 395 cells (-101.7 to +14.8 ps); shift pass 48 delay cells at flat hold entries into the partitions; incremental route 0 violations (17 min); 4 slew pins over 320 ps
 r42,thames_fhm,final,14.8,0.0,5.4,,0,31140.9,102906,86.3,sign-off -j6: SIGNOFF OPEN with 27 passed (routing and lvs clean: the short is gone); open drc (M4.S.2 on SRAM abstracts) and electrical (4 pins at SS); flat timing passes (shift hold +4.9 ps at FF)
 r42b,thames_fhm,eco,-298.9,-8424.4,5.4,,0,31140.9,103052,86.3,run r42's routed database with commit 8a385a5: 146 slew buffers; incremental route 0 violations but new nets up to five times their distance; 194 slew pins over 320 ps; not taken further
+r42c,thames_fhm,eco,14.8,0.0,5.4,,0,31140.9,102906,86.3,run r42's routed database with commit 533bf40: 201 cells to SLVT and one resized for slew; 48 delay cells at flat hold entries; incremental route 0 violations after 17 passes (27 min); 0 slew pins over 320 ps
+r42c,thames_fhm,final,14.8,0.0,5.4,,0,31140.9,102906,86.3,sign-off -j10: SIGNOFF OPEN with 28 passed and drc open (M4.S.2 on SRAM abstracts); project checks pass except the clock trees

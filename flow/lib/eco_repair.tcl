@@ -243,7 +243,7 @@ proc faster_master {inst} {
 # is at SLVT already, the drivers of its inputs do, which sharpens the edge that it passes on. The partition's view
 # carries no transition limit, so neither the route stage's repair nor sign-off limits the slew that reaches a
 # partition. A flavour keeps every wire: buffers on these nets (run r42b, 146 on placement estimates) were routed up
-# to six times the straight distance by the incremental route through the band between the partitions and the
+# to five times the straight distance by the incremental route through the band between the partitions and the
 # banks, and the result read -298.9 ps of setup and 194 pins over 320 ps. Returns the number of cells changed.
 proc swap_for_slew {target} {
   set swapped 0

@@ -8,20 +8,29 @@ in eight 256 x 64 banks, decompressed, summed with saturation, recompressed and 
 The top level `thames_fhm` holds the buffers, the combiner and the APB3 register file, and places four copies of
 the hardened partition `ru_port`.
 
-![Top after the ECO, cells coloured by unit, the four partitions below (run r41)](runs/thames_fhm_final.png)
+![Top after the ECO, cells coloured by unit, the four partitions below (run r42c)](runs/thames_fhm_final.png)
 
 The specification is in doc/: the plan (sizes, latency table, clocks, floorplan, power), the interface (ports,
 frame formats, registers, concurrent requests), the review table and the integration notes for the chip.
 
 **Release 1.0 (run r41, built from commit 797a1d4) is not signed off.** The partition `ru_port` is: its whole
 sign-off run and its `--release` run both end in SIGNOFF PASS. The top `thames_fhm` ends in SIGNOFF FAIL, and its
-`--release` run in SIGNOFF FAIL (routing and lvs on one VDD-VSS short, drc and electrical open). The misses, each
-with its cause, are listed under Status and stand in signoff/pending. The release record is runs/r41_release.rst.
+`--release` run in SIGNOFF FAIL (routing and lvs on one VDD-VSS short, drc and electrical open). The release record
+is runs/r41_release.rst.
+
+Run r42 rebuilt the top from its floorplan with the fixes that release 1.0's misses led to, on the same synthesis
+and partition views (runs/r42_rebuild.rst). Its layout has no short, passes flat timing in both modes, and its
+whole sign-off run ended in SIGNOFF OPEN with drc and electrical open and every other check passed. Run r42c, the
+same routed database with the ECO's slew pass of commit 533bf40, is the top's best layout. Its whole sign-off run
+ended in SIGNOFF OPEN with 28 checks passed and only drc open, on the M4.S.2 markers of the kit's SRAM abstracts
+('tool:'), so the top is not signed off. The misses left, each with its cause, are listed under Status and stand
+in signoff/pending.
 
 ## Targets and results
 
 Figures come from run r41, the release run (one `make signoff` from a clean checkout, commit 797a1d4;
-runs/r41_release.rst), unless another run is named. Earlier runs and their records are in runs/ (runs/runs.csv
+runs/r41_release.rst), unless another run is named. The top's layout figures come from run r42c (run r42's routed
+database through the ECO stage of commit 533bf40; runs/r42_rebuild.rst). Earlier runs and their records are in runs/ (runs/runs.csv
 and one record for each run that decided something). Figures that rest on the typical-only SRAM views are
 estimates.
 
@@ -39,23 +48,23 @@ estimates.
 | Partition static IR drop | at most 1% | VDD 0.372%, VSS 0.289% | r41 sign-off |
 | Partition power at SS | (recorded) | 3.877 mW | r41 sign-off |
 | Partition outline and area | 1:2 at 58%; at most 6,430 um2 | 56.70 x 113.40 um (6,429.8 um2); 57.5% at the floorplan | flow/scripts/check_floorplan.tcl (CI), r41 goals and project checks |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (below) | r41 |
-| Top cells | at most 294,000 synthesized | 96,477 synthesized (88,895 without buffers and ties), 102,858 placed | r41 sign-off, flow |
-| Top die area | at most 74,230 um2 | 289.98 x 255.96 um (74,223 um2) | r41 sign-off |
-| Top routing | no violations, no shorts | 0 router violations; 1 VDD-VSS short on M7 (missed; cause fixed in 9bb17ba, not rebuilt) | r41 sign-off |
-| Top setup, both modes, every corner | at least 0 | +13.9 ps at SS (func) | r41 sign-off |
-| Top hold, both modes, every corner | at least 0 | +6.2 ps at FF in both modes (r39: shift -6.9 ps) | r41 sign-off |
-| Top flat timing, both netlists | at least 0 | func +7.7 ps setup, +6.2 ps hold; shift hold -5.9 ps at FF (missed) | r41 project checks |
-| Top netlist against the RTL (`rtl`) | pass | 23,503 of 23,503 registers proved (r39: missed) | r41 sign-off |
-| Top LVS | pass | the same short (missed); 0 opens | r41 sign-off |
-| Top DRC | no class beyond a stock block's | M4.S.2 on 282 edges, all on the kit's SRAM abstracts (open, 'tool:') | r41 sign-off, flow/scripts/sram_pin_markers.py |
-| Top static IR drop at the bumps | at most 2% | VDD 1.192%, VSS 1.505% (r39: VSS 2.028%) | r41 sign-off |
-| Top data slew | at most 320 ps | 385.1 ps on the worst of 10 pins at SS (missed; r39: 104 pins) | r41 sign-off |
-| Top clock pin slew at TT | at most 60 ps | 45.7 ps | r41 sign-off |
-| Top core_clk at top registers and SRAMs | at most 350 ps | 296.8 to 372.7 ps at SS (missed; r39: 414.6) | r41 project checks (flow/scripts/clock_trees.py) |
-| Top core_clk across the hierarchy | at most 100 ps | 116.4 ps (missed; r39: 141.8) | r41 project checks |
-| Top scan_clk at every register | at most 350 ps | up to 442.6 ps (missed) | r41 project checks |
-| Top power at SS | (recorded) | 97.87 mW | r41 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open ('tool:' row); release 1.0 (r41): SIGNOFF FAIL | r42c |
+| Top cells | at most 294,000 synthesized | 96,477 synthesized (88,895 without buffers and ties), 102,906 placed | r42c sign-off, flow |
+| Top die area | at most 74,230 um2 | 289.98 x 255.96 um (74,223 um2) | r42c sign-off |
+| Top routing | no violations, no shorts | 0 router violations, no short (r41: one VDD-VSS short on M7, fixed in 9bb17ba) | r42 and r42c sign-off |
+| Top setup, both modes, every corner | at least 0 | +14.8 ps at SS (func) | r42c sign-off |
+| Top hold, both modes, every corner | at least 0 | +5.4 ps at FF in both modes | r42c sign-off |
+| Top flat timing, both netlists | at least 0 | func +14.8 ps setup, +5.4 ps hold; shift hold +4.9 ps at FF (r41: -5.9 ps) | r42c project checks |
+| Top netlist against the RTL (`rtl`) | pass | 23,503 of 23,503 registers proved | r42c sign-off |
+| Top LVS | pass | pass, no short and no open | r42 and r42c sign-off |
+| Top DRC | no class beyond a stock block's | M4.S.2 on 282 edges, all on the kit's SRAM abstracts (open, 'tool:') | r42c sign-off, flow/scripts/sram_pin_markers.py |
+| Top static IR drop at the bumps | at most 2% | VDD 1.192%, VSS 1.504% | r42c sign-off |
+| Top data slew | at most 320 ps | no pin over (r41: 10 pins, r42: 4) | r42c sign-off |
+| Top clock pin slew at TT | at most 60 ps | 45.9 ps | r42c sign-off |
+| Top core_clk at top registers and SRAMs | at most 350 ps | 297.4 to 372.3 ps at SS (missed) | r42c project checks (flow/scripts/clock_trees.py) |
+| Top core_clk across the hierarchy | at most 100 ps | 115.3 ps (missed) | r42c project checks |
+| Top scan_clk at every register | at most 350 ps | up to 444.4 ps (missed) | r42c project checks |
+| Top power at SS | (recorded) | 97.90 mW | r42c sign-off |
 | Top M7 tracks free over the core | at least a third | 1,551 of 4,531 (34.2%), the 47 bands | r41 `make handoff` |
 | Hand-off views against the netlists | every check passes | 76 of 82; the 6 misses at the partition's `link_up` (5.5 to 6.6 ps against 5 ps); every check of the top's views passes | r41 `make handoff` |
 
@@ -64,28 +73,27 @@ estimates.
 Closed: the specification, the reference model and its generated cases, the RTL of both levels (frozen at commit
 24ef04c), the self-checking testbench (12 runs at each level), the constraints of both modes, and the partition
 from synthesis through GDS, its views and its sign-off (SIGNOFF PASS in run r41, as in run r39). At the top, run r41
-closed four of run r39's five sign-off misses: shift-mode hold, the 8 unnamed registers (`rtl`), the VSS drop and
-most of the data slew; 22 of its checks pass outright.
+closed four of run r39's five sign-off misses, and run r42 closed the VDD-VSS short (commit 9bb17ba) and the flat
+shift-mode hold (commit 9d2eeb5, delay cells at the partition entries of flat hold misses). Run r42c's ECO closed
+the data slew (commit 533bf40) with 201 cells moved to SLVT and one cell resized. `make handoff` has not been run
+on run r42c, so the table's rows for the M7 tracks and the hand-off views are release 1.0's.
 
 Open, each in signoff/pending with its figure and cause:
-- one VDD-VSS short on M7 under a partition strap that stood outside its partition (routing, lvs); fixed at its
-  cause in commit 9bb17ba, which has not been built to sign-off yet;
-- data slew on 10 pins at SS, the worst at a delay cell of the ECO placed at an SRAM's origin instead of its pin
-  (fixed in commit 3b86539, not built yet) and at two delay cells of the shift stage;
 - M4.S.2 on the kit's SRAM abstracts ('tool:'; flow/scripts/sram_pin_markers.py stands in);
-- flat shift-mode hold at u_port1's rewrite_data registers, -5.9 ps at FF, which sign-off's view-based timing
-  does not see, since a check of the partition's view takes no derate; from commit 9d2eeb5 the top's ECO adds
-  delay cells at the partition entries of flat hold misses (not yet routed or judged);
-- the clock insertion: core_clk and scan_clk over 350 ps, core_clk 116.4 ps across the hierarchy;
-- the partition's `link_up` figures in its hand-off views, 5.5 to 6.6 ps early against the check's 5 ps.
+- the clock insertion: core_clk and scan_clk over 350 ps, core_clk 115.3 ps across the hierarchy (run r42c);
+- the partition's `link_up` figures in its hand-off views, 5.5 to 6.6 ps early against the check's 5 ps (run r41).
 
-Known weaknesses: the four-state reset simulation starts the recovered-clock dividers (which have no reset, as
-they must run through a port reset) from fixed values, and simulates five RTL files as plain Verilog written by
-Yosys because Icarus 13 cannot take their indexed multi-dimensional packed arrays; the scan simulation is
-two-state and checks connections and clocking, not shift timing; surviving mutants are argued in the mutant
-reports, not proved; the lane reset check still lets faulty blocks that are not next to each other pass within one
-restart; the project's floorplan check reads scan chains only before the clock-tree stage restitches them; one of
-the top's M5 straps stands 0.336 um from u_port2's east edge, where the grid builder drops 42 of its M5-M8 vias.
+Known weaknesses: the partition's Liberty views give its input pins no transition limit, so neither the top's
+route-stage repair nor sign-off limits the slew that reaches a partition. A probe of run r42's routed top found 65
+partition input pins over 320 ps at SS, up to 839.6 ps at u_port3's `scan_in[1]`; the ECO's slew pass (commit
+533bf40) left 19 in run r42c, and the route stage does not yet see them. The four-state reset simulation starts the
+recovered-clock dividers (which have no reset, as they must run through a port reset) from fixed values, and
+simulates five RTL files as plain Verilog written by Yosys because Icarus 13 cannot take their indexed
+multi-dimensional packed arrays; the scan simulation is two-state and checks connections and clocking, not shift
+timing; surviving mutants are argued in the mutant reports, not proved; the lane reset check still lets faulty
+blocks that are not next to each other pass within one restart; the project's floorplan check reads scan chains only
+before the clock-tree stage restitches them; one of the top's M5 straps stands 0.336 um from u_port2's east edge,
+where the grid builder drops 42 of its M5-M8 vias.
 
 ## Tools
 
