@@ -173,3 +173,9 @@ routed database in a second build folder holding copies of those stages' product
 see the slew at the partitions' inputs, and 19 partition input pins stay over 320 ps in run r42c (sign-off does not
 judge them). The commit after 533bf40 changes one comment of flow/lib/eco_repair.tcl ("up to five times" in place of
 "up to six times", after the four nets above were measured) and nothing that the ECO runs.
+
+A probe after run r42c, on run r42's database after the repair on the global routes (grouted.odb, placement
+estimates, OpenROAD): with a design limit of 320 ps, ``repair_design -slew_margin 35 -cap_margin 35`` added 364
+cells and left the same 7 partition inputs over 320 ps (worst 871.3 ps, a scan input), so the resizer does not
+buffer for the slew at a partition's input pin even where a limit applies there. A fix at the route stage needs
+buffers of its own in front of those pins, ahead of the detailed route; none has been written.
