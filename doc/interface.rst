@@ -191,12 +191,14 @@ synchronizer stage resolves late, and later still by the interframe gap if the p
 
 On receive, a block with an invalid sync header or an unknown control type counts in RX_BLOCK_ERRORS while the link
 is up. The invalid sync header that loses block lock (the 16th in a window of 64 blocks) does not count, nor do the
-blocks received until the lock is regained, so a burst of 16 or more invalid headers in a clean window counts 15. A
+blocks received until the lock is regained, so a burst counts 15 plus its headers in the window before the one
+that loses the lock, 15 to 30 in all. The windows are the lock machine's own spans of 64 blocks. A
 frame with a bad FCS, or one cut by a start block, an idle block or the loss of lock, counts in RX_FCS_ERRORS and
 ends its section with a frame error. The frame that a start block inside a frame begins is dropped as well, and
 counts in RX_FRAMES but not in RX_FCS_ERRORS. A frame that ends after its section record has been sent but before
-its last PRB ends its section with a frame error too, and counts in RX_FCS_ERRORS only if its FCS is bad. A frame that ends before its section header is whole counts in
-RX_FORMAT_DROPS, and in RX_FCS_ERRORS as well if its FCS is bad. Bytes after the last PRB are ignored.
+its last PRB ends its section with a frame error too, and counts in RX_FCS_ERRORS only if its FCS is bad. A frame
+that ends before byte 34 (udCompHdr) counts in RX_FORMAT_DROPS, and in RX_FCS_ERRORS as well if its FCS is bad.
+Bytes after the last PRB are ignored.
 
 Downlink
 --------
