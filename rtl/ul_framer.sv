@@ -44,7 +44,7 @@ module ul_framer
   localparam int PRBS = UL_MESSAGE_PRBS;
   localparam int BEATS = (36 + 28 * PRBS + 15) / 16;
 
-  // message buffers, one per uplink cell
+  // fill buffers, shared by the uplink cells
   logic [FILLS-1:0][PRBS-1:0][UL_PRB_COMPONENTS-1:0][8:0] fill_mantissa;
   logic [FILLS-1:0][PRBS-1:0][3:0]                       fill_exponent;
   logic [FILLS-1:0][4:0]                                 fill_index;
@@ -56,6 +56,10 @@ module ul_framer
   logic [FILLS-1:0]                                      fill_closed;
   logic [FILLS-1:0]                                      close_pending;
   logic [FILLS-1:0][3:0]                                 close_target;
+  logic [FILLS-1:0]                                      fill_landing;
+  logic [FILLS-1:0]                                      closing;
+  logic [FILLS-1:0][FILLS-1:0]                           older;
+  logic [FILLS-1:0]                                      oldest;
 
   logic [2:0] slot;
   logic       group_first;
@@ -88,13 +92,47 @@ module ul_framer
   assign copy_index    = fill_index[copy_fill];
   assign copy_sequence = eaxc_renew && eaxc_renew_entry == copy_index ? 8'd0 : sequence_count[copy_index];
 
+  // A cell's messages close in the order in which they were combined, so closed messages are copied oldest first.
+  // Two that close in one cycle belong to different cells and go in buffer order.
   always_comb begin
+    for (int f = 0; f < FILLS; f++) begin
+      fill_landing[f] = prb_valid && prb_fill == 2'(f);
+      if (fill_landing[f]) begin
+        closing[f] = prb_group_last && prb_last;
+      end else begin
+        closing[f] = fill_open[f] && close_pending[f] && fill_count[f] == close_target[f];
+      end
+      oldest[f] = fill_closed[f];
+      for (int g = 0; g < FILLS; g++) begin
+        if (g != f && fill_closed[g] && older[g][f]) begin
+          oldest[f] = 1'b0;
+        end
+      end
+    end
     copy      = 1'b0;
     copy_fill = '0;
     for (int f = FILLS - 1; f >= 0; f--) begin
-      if (fill_closed[f]) begin
+      if (oldest[f]) begin
         copy      = !send_busy;
         copy_fill = f[$clog2(FILLS+1)-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older <= '0;
+    end else begin
+      for (int a = 0; a < FILLS; a++) begin
+        for (int b = 0; b < FILLS; b++) begin
+          if (a != b) begin
+            if (closing[b]) begin
+              older[a][b] <= fill_closed[a] || (closing[a] && a < b);
+            end else if (closing[a]) begin
+              older[a][b] <= 1'b0;
+            end
+          end
+        end
       end
     end
   end
@@ -121,7 +159,7 @@ module ul_framer
           close_pending[f] <= 1'b1;
           close_target[f]  <= close_count[f];
         end
-        if (prb_valid && prb_fill == 2'(f)) begin
+        if (fill_landing[f]) begin
           if (group_first && prb_first) begin
             fill_open[f]    <= 1'b1;
             fill_count[f]   <= '0;
@@ -132,15 +170,13 @@ module ul_framer
           end
           if (prb_group_last) begin
             fill_count[f] <= {1'b0, slot} + 4'd1;
-            if (prb_last) begin
-              fill_open[f]   <= 1'b0;
-              fill_closed[f] <= 1'b1;
-            end
           end
-        end else if (fill_open[f] && close_pending[f] && fill_count[f] == close_target[f]) begin
-          fill_open[f]     <= 1'b0;
-          fill_closed[f]   <= 1'b1;
+        end else if (closing[f]) begin
           close_pending[f] <= 1'b0;
+        end
+        if (closing[f]) begin
+          fill_open[f]   <= 1'b0;
+          fill_closed[f] <= 1'b1;
         end
         if (copy && copy_fill == f[$clog2(FILLS+1)-1:0]) begin
           fill_closed[f] <= 1'b0;
