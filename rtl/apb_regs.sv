@@ -28,6 +28,7 @@ module apb_regs #(
   output logic [31:0]       eaxc_valid,
   output logic [31:0][1:0]  eaxc_cell,
   output logic [31:0][15:0] eaxc_id,
+  output logic [31:0]       eaxc_generation,
   output logic              eaxc_renew,
   output logic [4:0]        eaxc_renew_entry,
   output logic [3:0]        port_enable,
@@ -470,6 +471,8 @@ module apb_regs #(
     end
   end
 
+  // An entry written with an ID that it did not hold starts the uplink state kept for it anew. Its generation
+  // flips in the edge that writes the ID, so uplink state tagged with the old generation is told apart exactly.
   for (genvar i = 0; i < 32; i++) begin : g_eaxc
     always_ff @(posedge core_clk) begin
       if (core_rst || (eaxc_write && decode_entry == i)) begin
@@ -477,10 +480,14 @@ module apb_regs #(
         eaxc_cell[i]  <= write_data[17:16];
         eaxc_id[i]    <= write_data[15:0];
       end
+      if (core_rst) begin
+        eaxc_generation[i] <= 1'b0;
+      end else if (eaxc_write && decode_entry == i && decode_eaxc_renew) begin
+        eaxc_generation[i] <= !eaxc_generation[i];
+      end
     end
   end
 
-  // an entry written with an ID that it did not hold starts the uplink state kept for it anew
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       eaxc_renew <= 1'b0;

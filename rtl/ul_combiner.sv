@@ -12,6 +12,7 @@ module ul_combiner
   input  logic [1:0]                        issue_reference,
   input  logic [1:0]                        issue_fill,
   input  logic [4:0]                        issue_index,
+  input  logic                              issue_generation,
   input  logic [23:0]                       issue_time,
   input  logic [9:0]                        issue_prb,
   input  logic                              issue_first,
@@ -25,6 +26,7 @@ module ul_combiner
   output logic [11:0]                       prb_section,
   output logic [1:0]                        prb_fill,
   output logic [4:0]                        prb_index,
+  output logic                              prb_generation,
   output logic [23:0]                       prb_time,
   output logic [9:0]                        prb_number,
   output logic                              prb_first,
@@ -270,10 +272,10 @@ module ul_combiner
   assign emit_section  = done ? done_section : out_section;
 
   // descriptors wait here from issue to output
-  logic [3:0][42:0] descriptor;
+  logic [3:0][43:0] descriptor;
   logic [1:0]       descriptor_write;
   logic [1:0]       descriptor_read;
-  logic [42:0]      head;
+  logic [43:0]      head;
   logic             emit_last;
 
   assign head      = descriptor[descriptor_read];
@@ -293,7 +295,7 @@ module ul_combiner
     end
     for (int i = 0; i < 4; i++) begin
       if (issue_valid && descriptor_write == 2'(i)) begin
-        descriptor[i] <= {issue_fill, issue_index, issue_time, issue_prb, issue_first, issue_last};
+        descriptor[i] <= {issue_fill, issue_index, issue_generation, issue_time, issue_prb, issue_first, issue_last};
       end
     end
   end
@@ -308,7 +310,7 @@ module ul_combiner
     prb_group_last <= emit_last;
     prb_exponent   <= emit_exponent;
     prb_section    <= emit_section;
-    {prb_fill, prb_index, prb_time, prb_number, prb_first, prb_last} <= head;
+    {prb_fill, prb_index, prb_generation, prb_time, prb_number, prb_first, prb_last} <= head;
     for (int lane = 0; lane < LANES; lane++) begin
       prb_mantissa[lane] <= 9'($signed(sums[emit_group][lane]) >>> emit_exponent);
     end

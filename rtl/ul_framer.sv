@@ -12,6 +12,7 @@ module ul_framer
   input  logic [11:0]                       prb_section,
   input  logic [1:0]                        prb_fill,
   input  logic [4:0]                        prb_index,
+  input  logic                              prb_generation,
   input  logic [23:0]                       prb_time,
   input  logic [9:0]                        prb_number,
   input  logic                              prb_first,
@@ -25,6 +26,7 @@ module ul_framer
   input  logic [47:0]                       ul_src_mac,
   input  logic [15:0]                       ul_tci,
   input  logic [31:0][15:0]                 eaxc_id,
+  input  logic [31:0]                       eaxc_generation,
   input  logic                              eaxc_renew,
   input  logic [4:0]                        eaxc_renew_entry,
 
@@ -48,6 +50,7 @@ module ul_framer
   logic [FILLS-1:0][PRBS-1:0][UL_PRB_COMPONENTS-1:0][8:0] fill_mantissa;
   logic [FILLS-1:0][PRBS-1:0][3:0]                       fill_exponent;
   logic [FILLS-1:0][4:0]                                 fill_index;
+  logic [FILLS-1:0]                                      fill_generation;
   logic [FILLS-1:0][23:0]                                fill_time;
   logic [FILLS-1:0][9:0]                                 fill_start;
   logic [FILLS-1:0][11:0]                                fill_section;
@@ -60,6 +63,7 @@ module ul_framer
   logic [FILLS-1:0]                                      closing;
   logic [FILLS-1:0][FILLS-1:0]                           older;
   logic [FILLS-1:0]                                      oldest;
+  logic [FILLS-1:0]                                      fill_stale;
 
   logic [2:0] slot;
   logic       group_first;
@@ -84,13 +88,13 @@ module ul_framer
   logic [31:0][7:0]                                sequence_count;
 
   logic                     copy;
+  logic                     send;
   logic [$clog2(FILLS+1)-1:0] copy_fill;
   logic [4:0]                 copy_index;
   logic [7:0]                 copy_sequence;
 
-  // a copy in the cycle in which the entry starts anew is the first message of the new ID
   assign copy_index    = fill_index[copy_fill];
-  assign copy_sequence = eaxc_renew && eaxc_renew_entry == copy_index ? 8'd0 : sequence_count[copy_index];
+  assign copy_sequence = sequence_count[copy_index];
 
   // A cell's messages close in the order in which they were combined, so closed messages are copied oldest first.
   // Two that close in one cycle belong to different cells and go in buffer order.
@@ -108,6 +112,7 @@ module ul_framer
           oldest[f] = 1'b0;
         end
       end
+      fill_stale[f] = fill_generation[f] != eaxc_generation[fill_index[f]];
     end
     copy      = 1'b0;
     copy_fill = '0;
@@ -118,6 +123,10 @@ module ul_framer
       end
     end
   end
+
+  // A message combined before its entry was written with another ID is dropped at the copy. Its buffer is freed
+  // as after a copy, and the sequence count of the new ID is left alone.
+  assign send = copy && (oldest & fill_stale) == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,12 +170,13 @@ module ul_framer
         end
         if (fill_landing[f]) begin
           if (group_first && prb_first) begin
-            fill_open[f]    <= 1'b1;
-            fill_count[f]   <= '0;
-            fill_index[f]   <= prb_index;
-            fill_time[f]    <= prb_time;
-            fill_start[f]   <= prb_number;
-            fill_section[f] <= prb_section;
+            fill_open[f]       <= 1'b1;
+            fill_count[f]      <= '0;
+            fill_index[f]      <= prb_index;
+            fill_generation[f] <= prb_generation;
+            fill_time[f]       <= prb_time;
+            fill_start[f]      <= prb_number;
+            fill_section[f]    <= prb_section;
           end
           if (prb_group_last) begin
             fill_count[f] <= {1'b0, slot} + 4'd1;
@@ -223,14 +233,14 @@ module ul_framer
       send_count     <= '0;
     end else begin
       for (int i = 0; i < 32; i++) begin
-        if (copy && copy_index == 5'(i)) begin
-          sequence_count[i] <= copy_sequence + 8'd1;
-        end else if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
+        if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
           sequence_count[i] <= '0;
+        end else if (send && copy_index == 5'(i)) begin
+          sequence_count[i] <= copy_sequence + 8'd1;
         end
       end
     end
-    if (copy) begin
+    if (send) begin
       send_mantissa <= fill_mantissa[copy_fill];
       send_exponent <= fill_exponent[copy_fill];
       send_id       <= eaxc_id[copy_index];
@@ -308,7 +318,7 @@ module ul_framer
       ev_ul_message <= 1'b0;
     end else begin
       ev_ul_message <= du_ul_tvalid && du_ul_tready && du_ul_tlast;
-      if (copy) begin
+      if (send) begin
         send_busy <= 1'b1;
         send_beat <= '0;
       end

@@ -7,6 +7,7 @@ module ul_match
   input  logic [3:0][3:0]        cell_mask,
   input  logic [3:0]             cell_ul_enable,
   input  logic [31:0][1:0]       eaxc_cell,
+  input  logic [31:0]            eaxc_generation,
   input  logic                   eaxc_renew,
   input  logic [4:0]             eaxc_renew_entry,
 
@@ -16,6 +17,7 @@ module ul_match
   input  logic [3:0][15:0]       entry_avail,
   input  logic [3:0][15:0]       entry_ended,
   input  logic [3:0][15:0][4:0]  entry_index,
+  input  logic [3:0][15:0]       entry_generation,
   input  logic [3:0][15:0][23:0] entry_time,
   input  logic [3:0][15:0][9:0]  entry_head_prb,
   input  logic [3:0][15:0][9:0]  entry_end_prb,
@@ -32,6 +34,7 @@ module ul_match
   output logic [1:0]             issue_reference,
   output logic [1:0]             issue_fill,
   output logic [4:0]             issue_index,
+  output logic                   issue_generation,
   output logic [23:0]            issue_time,
   output logic [9:0]             issue_prb,
   output logic                   issue_first,
@@ -123,6 +126,8 @@ module ul_match
   logic [3:0]       fetch_avail;
   logic [3:0]       fetch_ended;
   logic [3:0]       fetch_expired;
+  logic [3:0]       fetch_stale;
+  logic             fetch_generation;
   logic [23:0]      fetch_tag_time;
   logic [9:0]       fetch_tag_prb;
   logic             fetch_last_valid;
@@ -142,6 +147,8 @@ module ul_match
   logic [3:0]      compare_avail;
   logic [3:0]      compare_ended;
   logic [3:0]      compare_expired;
+  logic [3:0]      compare_stale;
+  logic            compare_generation;
   logic            compare_late;
   logic [23:0]     compare_tag_time;
   logic [9:0]      compare_tag_prb;
@@ -189,7 +196,8 @@ module ul_match
   logic       squash_all;
   logic [3:0] active_last;
 
-  assign squash_all = discard_now != 4'd0 || port_active != active_last;
+  // A renewed entry empties the pipeline, since every candidate in it was judged against the old generation.
+  assign squash_all = discard_now != 4'd0 || port_active != active_last || eaxc_renew;
 
 
   always_ff @(posedge clk) begin
@@ -332,6 +340,8 @@ module ul_match
   logic [3:0]       head_valid;
   logic [3:0]       head_avail;
   logic [3:0]       head_ended;
+  logic [3:0]       head_generation;
+  logic             present_generation;
   logic             last_hit_valid;
   logic [23:0]      last_hit_time;
   logic [9:0]       last_hit_prb;
@@ -346,6 +356,7 @@ module ul_match
       head_valid[q] = 1'b0;
       head_avail[q] = 1'b0;
       head_ended[q] = 1'b0;
+      head_generation[q] = 1'b0;
       for (int e = 0; e < 16; e++) begin
         head_index[q] = head_index[q] | (entry_index[q][e] & {5{look_hit[q][e]}});
         head_time[q]  = head_time[q] | (entry_time[q][e] & {24{look_hit[q][e]}});
@@ -355,13 +366,16 @@ module ul_match
         head_valid[q] = head_valid[q] | (entry_valid[q][e] & entry_first[q][e] & look_hit[q][e]);
         head_avail[q] = head_avail[q] | (entry_avail[q][e] & look_hit[q][e]);
         head_ended[q] = head_ended[q] | (entry_ended[q][e] & look_hit[q][e]);
+        head_generation[q] = head_generation[q] | (entry_generation[q][e] & look_hit[q][e]);
       end
       head_check[q] = look_front_valid[q] && head_valid[q] && head_index[q] == look_index;
     end
-    last_hit_valid = 1'b0;
-    last_hit_time  = '0;
-    last_hit_prb   = '0;
+    last_hit_valid     = 1'b0;
+    last_hit_time      = '0;
+    last_hit_prb       = '0;
+    present_generation = 1'b0;
     for (int i = 0; i < 32; i++) begin
+      present_generation = present_generation | (eaxc_generation[i] & look_index_hit[i]);
       last_hit_valid = last_hit_valid | (last_valid[i] & look_index_hit[i]);
       last_hit_time  = last_hit_time | (last_time[i] & {24{look_index_hit[i]}});
       last_hit_prb   = last_hit_prb | (last_prb[i] & {10{look_index_hit[i]}});
@@ -387,6 +401,8 @@ module ul_match
       for (int q = 0; q < 4; q++) begin
         fetch_expired[q] <= page_expired[q][head_page[q]];
       end
+      fetch_stale      <= head_generation ^ {4{present_generation}};
+      fetch_generation <= head_generation[look_port];
       fetch_tag_time   <= head_time[look_port];
       fetch_tag_prb    <= head_prb[look_port];
       fetch_last_valid <= last_hit_valid;
@@ -409,6 +425,8 @@ module ul_match
       compare_avail       <= fetch_avail;
       compare_ended       <= fetch_ended;
       compare_expired     <= fetch_expired;
+      compare_stale       <= fetch_stale;
+      compare_generation  <= fetch_generation;
       compare_tag_time    <= fetch_tag_time;
       compare_tag_prb     <= fetch_tag_prb;
       for (int q = 0; q < 4; q++) begin
@@ -426,6 +444,9 @@ module ul_match
 
   // decide
   logic [3:0] cell_active;
+  logic [3:0] current;
+  logic [3:0] stale;
+  logic [3:0] stale_held;
   logic [3:0] holders;
   logic [3:0] missing_ok;
   logic [3:0] between;
@@ -434,6 +455,7 @@ module ul_match
   logic       expired_tag;
   logic       ready;
   logic       late_now;
+  logic       stale_now;
   logic [1:0] slot;
   logic       fill_ok;
   logic       continues;
@@ -460,19 +482,27 @@ module ul_match
     // a cell beyond the last slot is discarded, so its state reads are kept in range
     message_slot = int'(fill_rank) < FILLS ? slot : 2'd0;
 
+    // fronts of the entry's present generation, and those left from before it was renewed
+    current     = compare_front_valid & ~compare_stale;
+    stale       = compare_front_valid & compare_stale;
+
     cell_active = cell_mask[compare_cell] & port_active;
-    holders     = compare_front_valid & compare_equal & compare_avail & port_active;
-    blocked     = (compare_front_valid & compare_earlier & compare_avail & port_active) != 4'd0;
-    missing_ok  = compare_front_valid & compare_later & compare_ended;
+    holders     = current & compare_equal & compare_avail & port_active;
+    stale_held  = stale & compare_avail & port_active;
+    blocked     = (current & compare_earlier & compare_avail & port_active) != 4'd0;
+    missing_ok  = current & compare_later & compare_ended;
     needed      = cell_active & ~holders;
     expired_tag = (holders & compare_expired) != 4'd0;
 
     // A front that has handed out its last PRB and not yet retired hides the port's next section, which may hold
-    // the tag. The tag waits until that front retires, so the port is never passed over as missing.
+    // the tag, and so does a stale front until it has been discarded. The tag waits for either, expired or not,
+    // so the port is never passed over as missing.
     between     = compare_front_valid & compare_ended & ~compare_avail;
-    ready       = compare_valid && holders[compare_port] && !compare_late && !blocked && (needed & between) == 4'd0
+    ready       = compare_valid && holders[compare_port] && !compare_late && !blocked
+                  && (needed & (between | stale)) == 4'd0
                   && ((needed & ~missing_ok) == 4'd0 || expired_tag);
     late_now    = compare_valid && holders[compare_port] && compare_late;
+    stale_now   = compare_valid && stale_held[compare_port];
 
     reference = '0;
     for (int q = 3; q >= 0; q--) begin
@@ -489,9 +519,9 @@ module ul_match
     issue        = go && can_take && slot_wait == '0;
     stall        = go && can_take && slot_wait != '0;
     close_now    = go && !can_take && message_open[message_slot] && message_idle[message_slot] >= HOLD_CYCLES;
-    discard      = (late_now || (ready && !fill_ok)) && !squash_all;
+    discard      = (late_now || stale_now || (ready && !fill_ok)) && !squash_all;
     act          = issue || discard;
-    sticky       = ready || late_now;
+    sticky       = ready || late_now || stale_now;
     count_next   = continues ? message_count[message_slot] + 4'd1 : 4'd1;
 
     // A message keeps the section of its first PRB's reference port. It ends at that section's last PRB or at
@@ -523,7 +553,9 @@ module ul_match
       ev_late       <= discard && late_now;
       ev_missing    <= issue && needed != 4'd0;
 
-      if (issue) begin
+      // After a renewal the next issue also keeps a PRB's spacing from the last, so that with one fill buffer the
+      // closed message of the old generation has a cycle to close before the next message lands on it.
+      if (issue || eaxc_renew) begin
         slot_wait <= WAIT_WIDTH'(GROUPS - 1);
       end else if (slot_wait != '0) begin
         slot_wait <= slot_wait - WAIT_WIDTH'(1);
@@ -533,19 +565,20 @@ module ul_match
       issue_reference <= reference;
       issue_fill      <= continues ? message_fill[message_slot] : free_fill;
       issue_index     <= compare_index;
+      issue_generation <= compare_generation;
       issue_time      <= compare_tag_time;
       issue_prb       <= compare_tag_prb;
       issue_first     <= !continues;
       issue_last      <= message_last;
 
       for (int i = 0; i < 32; i++) begin
-        if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
-          last_valid[i] <= 1'b0;
-        end
         if (issue && compare_index == 5'(i)) begin
           last_valid[i] <= 1'b1;
           last_time[i]  <= compare_tag_time;
           last_prb[i]   <= compare_tag_prb;
+        end
+        if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
+          last_valid[i] <= 1'b0;
         end
       end
 
@@ -563,7 +596,8 @@ module ul_match
         if (message_idle[s] != 7'd64) begin
           message_idle[s] <= message_idle[s] + 7'd1;
         end
-        if ((close_now && slot == 2'(s)) || (message_open[s] && message_idle[s] == 7'd64)) begin
+        if ((close_now && slot == 2'(s)) || (message_open[s] && message_idle[s] == 7'd64)
+            || (message_open[s] && eaxc_renew && message_index[s] == eaxc_renew_entry)) begin
           message_open[s]                <= 1'b0;
           close_request[message_fill[s]] <= 1'b1;
           close_count[message_fill[s]]   <= message_count[s];

@@ -15,6 +15,7 @@ module ul_port_store
   input  logic              lookup_done,
   input  logic              lookup_accept,
   input  logic [4:0]        lookup_index,
+  input  logic              lookup_generation,
 
   input  logic [11:0]       now,
   input  logic [11:0]       window,
@@ -25,6 +26,7 @@ module ul_port_store
   output logic [15:0]       entry_avail,
   output logic [15:0]       entry_ended,
   output logic [15:0][4:0]  entry_index,
+  output logic [15:0]       entry_generation,
   output logic [15:0][23:0] entry_time,
   output logic [15:0][9:0]  entry_head_prb,
   output logic [15:0][9:0]  entry_end_prb,
@@ -197,6 +199,7 @@ module ul_port_store
   logic [15:0]       has_next;
   logic [15:0][3:0]  next_entry;
   logic [15:0][4:0]  index;
+  logic [15:0]       generation;
   logic [15:0][23:0] time_tag;
   logic [15:0][9:0]  head_prb;
   logic [15:0][9:0]  end_prb;
@@ -233,6 +236,7 @@ module ul_port_store
   logic       lookup_have;
   logic       lookup_ok;
   logic [4:0] lookup_entry_index;
+  logic       lookup_entry_generation;
 
   assign lookup_request = active && head_valid && head_kind == KIND_RECORD && !lookup_have;
   assign lookup_id      = record_id;
@@ -521,6 +525,7 @@ module ul_port_store
     for (int e = 0; e < 16; e++) begin
       if (allocate_at[e]) begin
         index[e]       <= lookup_entry_index;
+        generation[e]  <= lookup_entry_generation;
         time_tag[e]    <= record_time;
         end_prb[e]     <= record_start + {2'd0, record_count} - 10'd1;
         head_prb[e]    <= record_start;
@@ -675,9 +680,10 @@ module ul_port_store
       lookup_have <= 1'b0;
     end else begin
       if (lookup_done && head_valid && head_kind == KIND_RECORD && !lookup_have) begin
-        lookup_have        <= 1'b1;
-        lookup_ok          <= lookup_accept;
-        lookup_entry_index <= lookup_index;
+        lookup_have             <= 1'b1;
+        lookup_ok               <= lookup_accept;
+        lookup_entry_index      <= lookup_index;
+        lookup_entry_generation <= lookup_generation;
       end
 
       if (do_allocate) begin
@@ -842,16 +848,17 @@ module ul_port_store
   end
 
   // view for the matcher
-  assign entry_valid     = valid & ~dead;
-  assign entry_first     = first;
-  assign entry_promoting = promoting;
-  assign entry_avail     = avail;
-  assign entry_ended     = ended;
-  assign entry_index     = index;
-  assign entry_time      = time_tag;
-  assign entry_head_prb  = head_prb;
-  assign entry_end_prb   = end_prb;
-  assign entry_head_page = head_page;
-  assign page_expired    = expired;
+  assign entry_valid      = valid & ~dead;
+  assign entry_first      = first;
+  assign entry_promoting  = promoting;
+  assign entry_avail      = avail;
+  assign entry_ended      = ended;
+  assign entry_index      = index;
+  assign entry_generation = generation;
+  assign entry_time       = time_tag;
+  assign entry_head_prb   = head_prb;
+  assign entry_end_prb    = end_prb;
+  assign entry_head_page  = head_page;
+  assign page_expired     = expired;
 
 endmodule
