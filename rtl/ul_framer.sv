@@ -12,6 +12,7 @@ module ul_framer
   input  logic [11:0]                       prb_section,
   input  logic [1:0]                        prb_fill,
   input  logic [4:0]                        prb_index,
+  input  logic                              prb_generation,
   input  logic [23:0]                       prb_time,
   input  logic [9:0]                        prb_number,
   input  logic                              prb_first,
@@ -25,6 +26,7 @@ module ul_framer
   input  logic [47:0]                       ul_src_mac,
   input  logic [15:0]                       ul_tci,
   input  logic [31:0][15:0]                 eaxc_id,
+  input  logic [31:0]                       eaxc_generation,
   input  logic                              eaxc_renew,
   input  logic [4:0]                        eaxc_renew_entry,
 
@@ -44,10 +46,11 @@ module ul_framer
   localparam int PRBS = UL_MESSAGE_PRBS;
   localparam int BEATS = (36 + 28 * PRBS + 15) / 16;
 
-  // message buffers, one per uplink cell
+  // fill buffers, shared by the uplink cells
   logic [FILLS-1:0][PRBS-1:0][UL_PRB_COMPONENTS-1:0][8:0] fill_mantissa;
   logic [FILLS-1:0][PRBS-1:0][3:0]                       fill_exponent;
   logic [FILLS-1:0][4:0]                                 fill_index;
+  logic [FILLS-1:0]                                      fill_generation;
   logic [FILLS-1:0][23:0]                                fill_time;
   logic [FILLS-1:0][9:0]                                 fill_start;
   logic [FILLS-1:0][11:0]                                fill_section;
@@ -56,6 +59,11 @@ module ul_framer
   logic [FILLS-1:0]                                      fill_closed;
   logic [FILLS-1:0]                                      close_pending;
   logic [FILLS-1:0][3:0]                                 close_target;
+  logic [FILLS-1:0]                                      fill_landing;
+  logic [FILLS-1:0]                                      closing;
+  logic [FILLS-1:0][FILLS-1:0]                           older;
+  logic [FILLS-1:0]                                      oldest;
+  logic [FILLS-1:0]                                      fill_stale;
 
   logic [2:0] slot;
   logic       group_first;
@@ -80,21 +88,60 @@ module ul_framer
   logic [31:0][7:0]                                sequence_count;
 
   logic                     copy;
+  logic                     send;
   logic [$clog2(FILLS+1)-1:0] copy_fill;
   logic [4:0]                 copy_index;
   logic [7:0]                 copy_sequence;
 
-  // a copy in the cycle in which the entry starts anew is the first message of the new ID
   assign copy_index    = fill_index[copy_fill];
-  assign copy_sequence = eaxc_renew && eaxc_renew_entry == copy_index ? 8'd0 : sequence_count[copy_index];
+  assign copy_sequence = sequence_count[copy_index];
 
+  // A cell's messages close in the order in which they were combined, so closed messages are copied oldest first.
+  // Two that close in one cycle belong to different cells and go in buffer order.
   always_comb begin
+    for (int f = 0; f < FILLS; f++) begin
+      fill_landing[f] = prb_valid && prb_fill == 2'(f);
+      if (fill_landing[f]) begin
+        closing[f] = prb_group_last && prb_last;
+      end else begin
+        closing[f] = fill_open[f] && close_pending[f] && fill_count[f] == close_target[f];
+      end
+      oldest[f] = fill_closed[f];
+      for (int g = 0; g < FILLS; g++) begin
+        if (g != f && fill_closed[g] && older[g][f]) begin
+          oldest[f] = 1'b0;
+        end
+      end
+      fill_stale[f] = fill_generation[f] != eaxc_generation[fill_index[f]];
+    end
     copy      = 1'b0;
     copy_fill = '0;
     for (int f = FILLS - 1; f >= 0; f--) begin
-      if (fill_closed[f]) begin
+      if (oldest[f]) begin
         copy      = !send_busy;
         copy_fill = f[$clog2(FILLS+1)-1:0];
+      end
+    end
+  end
+
+  // A message combined before its entry was written with another ID is dropped at the copy. Its buffer is freed
+  // as after a copy, and the sequence count of the new ID is left alone.
+  assign send = copy && (oldest & fill_stale) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older <= '0;
+    end else begin
+      for (int a = 0; a < FILLS; a++) begin
+        for (int b = 0; b < FILLS; b++) begin
+          if (a != b) begin
+            if (closing[b]) begin
+              older[a][b] <= fill_closed[a] || (closing[a] && a < b);
+            end else if (closing[a]) begin
+              older[a][b] <= 1'b0;
+            end
+          end
+        end
       end
     end
   end
@@ -121,26 +168,25 @@ module ul_framer
           close_pending[f] <= 1'b1;
           close_target[f]  <= close_count[f];
         end
-        if (prb_valid && prb_fill == 2'(f)) begin
+        if (fill_landing[f]) begin
           if (group_first && prb_first) begin
-            fill_open[f]    <= 1'b1;
-            fill_count[f]   <= '0;
-            fill_index[f]   <= prb_index;
-            fill_time[f]    <= prb_time;
-            fill_start[f]   <= prb_number;
-            fill_section[f] <= prb_section;
+            fill_open[f]       <= 1'b1;
+            fill_count[f]      <= '0;
+            fill_index[f]      <= prb_index;
+            fill_generation[f] <= prb_generation;
+            fill_time[f]       <= prb_time;
+            fill_start[f]      <= prb_number;
+            fill_section[f]    <= prb_section;
           end
           if (prb_group_last) begin
             fill_count[f] <= {1'b0, slot} + 4'd1;
-            if (prb_last) begin
-              fill_open[f]   <= 1'b0;
-              fill_closed[f] <= 1'b1;
-            end
           end
-        end else if (fill_open[f] && close_pending[f] && fill_count[f] == close_target[f]) begin
-          fill_open[f]     <= 1'b0;
-          fill_closed[f]   <= 1'b1;
+        end else if (closing[f]) begin
           close_pending[f] <= 1'b0;
+        end
+        if (closing[f]) begin
+          fill_open[f]   <= 1'b0;
+          fill_closed[f] <= 1'b1;
         end
         if (copy && copy_fill == f[$clog2(FILLS+1)-1:0]) begin
           fill_closed[f] <= 1'b0;
@@ -187,14 +233,14 @@ module ul_framer
       send_count     <= '0;
     end else begin
       for (int i = 0; i < 32; i++) begin
-        if (copy && copy_index == 5'(i)) begin
-          sequence_count[i] <= copy_sequence + 8'd1;
-        end else if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
+        if (eaxc_renew && eaxc_renew_entry == 5'(i)) begin
           sequence_count[i] <= '0;
+        end else if (send && copy_index == 5'(i)) begin
+          sequence_count[i] <= copy_sequence + 8'd1;
         end
       end
     end
-    if (copy) begin
+    if (send) begin
       send_mantissa <= fill_mantissa[copy_fill];
       send_exponent <= fill_exponent[copy_fill];
       send_id       <= eaxc_id[copy_index];
@@ -272,7 +318,7 @@ module ul_framer
       ev_ul_message <= 1'b0;
     end else begin
       ev_ul_message <= du_ul_tvalid && du_ul_tready && du_ul_tlast;
-      if (copy) begin
+      if (send) begin
         send_busy <= 1'b1;
         send_beat <= '0;
       end
