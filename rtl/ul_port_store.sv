@@ -176,14 +176,38 @@ module ul_port_store
     end
   end
 
+  // The lookup's request and ID come from a copy of the head's kind and eAxC ID, so that its port grant starts
+  // from flops beside the wire. The copy takes the pushed word when the buffer is empty after the cycle's pop,
+  // and the entry behind the head on any other pop.
+  logic        drained;
+  logic [71:0] follow_data;
+  logic        head_record;
+  logic [15:0] head_id;
+
+  assign drained     = fifo_count == (FIFO_WIDTH+1)'(fifo_pop);
+  assign follow_data = fifo_data[fifo_read + FIFO_WIDTH'(1)];
+
+  always_ff @(posedge clk) begin
+    if (rst || !active) begin
+      head_record <= 1'b0;
+    end else if (drained) begin
+      head_record <= fifo_push && push_data[71:70] == KIND_RECORD;
+    end else if (fifo_pop) begin
+      head_record <= follow_data[71:70] == KIND_RECORD;
+    end
+    if (drained) begin
+      head_id <= push_data[69:54];
+    end else if (fifo_pop) begin
+      head_id <= follow_data[69:54];
+    end
+  end
+
   // record fields
-  logic [15:0] record_id;
   logic [23:0] record_time;
   logic [11:0] record_section;
   logic [9:0]  record_start;
   logic [7:0]  record_count;
 
-  assign record_id      = head_body[69:54];
   assign record_time    = head_body[53:30];
   assign record_section = head_body[29:18];
   assign record_start   = head_body[17:8];
@@ -234,8 +258,8 @@ module ul_port_store
   logic       lookup_ok;
   logic [4:0] lookup_entry_index;
 
-  assign lookup_request = active && head_valid && head_kind == KIND_RECORD && !lookup_have;
-  assign lookup_id      = record_id;
+  assign lookup_request = active && head_record && !lookup_have;
+  assign lookup_id      = head_id;
 
   // read sequencer
   logic                   read_active;
