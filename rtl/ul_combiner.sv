@@ -100,6 +100,34 @@ module ul_combiner
     end
   end
 
+  // The next cycle's group is decoded one-hot here, with its holders and reference, so that the lane selects
+  // below start from flops and not from the start and group muxes.
+  logic                   start_ahead;
+  logic [GROUP_WIDTH-1:0] group_ahead;
+  logic [GROUPS-1:0]      select_group;
+  logic [3:0]             select_holders;
+  logic [1:0]             select_reference;
+
+  assign start_ahead = !rst && delay_valid[READ_DELAY-2];
+
+  always_comb begin
+    group_ahead = run_group;
+    if (group_valid && group != GROUP_WIDTH'(GROUPS - 1)) begin
+      group_ahead = group + GROUP_WIDTH'(1);
+    end
+    if (rst || start_ahead) begin
+      group_ahead = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      select_group[g] <= group_ahead == GROUP_WIDTH'(g);
+    end
+    select_holders   <= start_ahead ? delay_holders[READ_DELAY-2] : holders;
+    select_reference <= start_ahead ? delay_reference[READ_DELAY-2] : reference;
+  end
+
   // decompress: mantissa shifted by the PRB exponent of its port
   logic [LANES-1:0][3:0][23:0] value;
   logic [LANES-1:0]            lane_used;
@@ -107,24 +135,26 @@ module ul_combiner
   always_comb begin
     logic [63:0] word;
     logic [8:0]  mantissa;
-    word     = '0;
-    mantissa = '0;
+    logic [3:0]  exponent;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_used[lane] = 1'b0;
-      for (int q = 0; q < 4; q++) begin
-        value[lane][q] = '0;
-      end
       for (int g = 0; g < GROUPS; g++) begin
-        if (group == GROUP_WIDTH'(g) && g * LANES + lane < UL_PRB_COMPONENTS) begin
-          lane_used[lane] = 1'b1;
-          for (int q = 0; q < 4; q++) begin
+        if (g * LANES + lane < UL_PRB_COMPONENTS) begin
+          lane_used[lane] = lane_used[lane] | select_group[g];
+        end
+      end
+      for (int q = 0; q < 4; q++) begin
+        word     = '0;
+        mantissa = '0;
+        exponent = '0;
+        for (int g = 0; g < GROUPS; g++) begin
+          if (g * LANES + lane < UL_PRB_COMPONENTS) begin
             word     = component_parity(g, lane) == 1 ? bank_odd[q] : bank_even[q];
-            mantissa = word[component_msb(g, lane) -: 9];
-            if (holders[q]) begin
-              value[lane][q] = {{15{mantissa[8]}}, mantissa} << word[57:54];
-            end
+            mantissa = mantissa | (word[component_msb(g, lane) -: 9] & {9{select_group[g]}});
+            exponent = exponent | (word[57:54] & {4{select_group[g]}});
           end
         end
+        value[lane][q] = select_holders[q] ? {{15{mantissa[8]}}, mantissa} << exponent : 24'd0;
       end
     end
   end
@@ -148,11 +178,11 @@ module ul_combiner
 
   always_comb begin
     section_now = a_section;
-    if (group == '0) begin
-      section_now[11:6] = bank_even[reference][63:58];
+    if (select_group[0]) begin
+      section_now[11:6] = bank_even[select_reference][63:58];
     end
-    if (group == GROUP_WIDTH'(SECTION_LOW_GROUP)) begin
-      section_now[5:0] = bank_odd[reference][63:58];
+    if (select_group[SECTION_LOW_GROUP]) begin
+      section_now[5:0] = bank_odd[select_reference][63:58];
     end
   end
 
