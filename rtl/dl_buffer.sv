@@ -1,6 +1,8 @@
 module dl_buffer
   import thames_pkg::*;
-(
+#(
+  parameter int PAGE_STAMP_WIDTH = 9
+) (
   input  logic                                    core_clk,
   input  logic                                    core_rst,
   input  logic [PORTS-1:0]                        port_rst,
@@ -22,6 +24,7 @@ module dl_buffer
   input  logic [DL_INDEX_WIDTH-1:0]               lookup_last_index,
   input  logic [3:0]                              lookup_last_byte,
   input  logic [STAMP_WIDTH-1:0]                  lookup_stamp,
+  input  logic [STAMP_WIDTH-1:0]                  cycle_stamp,
   input  logic [CELLS-1:0][PORTS-1:0]             cell_mask,
 
   output logic                                    admit_valid,
@@ -55,6 +58,8 @@ module dl_buffer
   output logic [3:0]                              entry_end_offset,
   output logic [3:0]                              entry_end_byte,
   output logic                                    entry_end_flagged,
+  output logic [PAGE_STAMP_WIDTH-1:0]             entry_stamp,
+  output logic                                    entry_old,
   output logic                                    table_link_write,
   output logic [DL_PAGE_WIDTH-1:0]                table_link_from,
   output logic [DL_PAGE_WIDTH-1:0]                table_link_to,
@@ -97,6 +102,10 @@ module dl_buffer
   logic [DL_PAGES-1:0][3:0]   end_offset;
   logic [DL_PAGES-1:0][3:0]   end_byte;
   logic [DL_PAGES-1:0]        end_flagged;
+
+  // accept stamp of the message that starts in each page
+  logic [DL_PAGES-1:0][PAGE_STAMP_WIDTH-1:0] first_stamp;
+  logic [DL_PAGES-1:0]                       first_old;
 
   // writer
   logic                       write_active;
@@ -321,6 +330,39 @@ module dl_buffer
     end
   end
 
+  // First-page stamps hold the low bits of the accept stamp until the message's word 0 is read.
+  // A scan reads one entry a cycle and sets its old bit once the stamp is 256 cycles old, so a
+  // message that waits past the stamp's wrap still reads as saturated.
+  logic [P-1:0]                scan_page;
+  logic [PAGE_STAMP_WIDTH-1:0] scan_age;
+  logic                        scan_late;
+  logic [P-1:0]                scan_late_page;
+
+  assign scan_age = cycle_stamp[PAGE_STAMP_WIDTH-1:0] - first_stamp[scan_page];
+
+  // an admission into the scanned page replaces the stamp that was just aged
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      scan_page <= '0;
+      scan_late <= 1'b0;
+    end else begin
+      scan_page <= scan_page + P'(1);
+      scan_late <= (scan_age[PAGE_STAMP_WIDTH-1:8] != '0) & ~(admit & (pending_page == scan_page));
+    end
+    scan_late_page <= scan_page;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < DL_PAGES; i++) begin
+      if (admit && pending_page == P'(i)) begin
+        first_stamp[i] <= lookup_stamp[PAGE_STAMP_WIDTH-1:0];
+        first_old[i]   <= 1'b0;
+      end else if (scan_late && scan_late_page == P'(i)) begin
+        first_old[i] <= 1'b1;
+      end
+    end
+  end
+
   // reader priority rotates every cycle
   logic [1:0] turn;
 
@@ -364,6 +406,8 @@ module dl_buffer
   assign entry_end_offset  = end_offset[entry_page];
   assign entry_end_byte    = end_byte[entry_page];
   assign entry_end_flagged = end_flagged[entry_page];
+  assign entry_stamp       = first_stamp[entry_page];
+  assign entry_old         = first_old[entry_page];
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

@@ -1,7 +1,8 @@
 module dl_reader
   import thames_pkg::*;
 #(
-  parameter int CELL = 0
+  parameter int CELL = 0,
+  parameter int PAGE_STAMP_WIDTH = 9
 ) (
   input  logic                      core_clk,
   input  logic                      core_rst,
@@ -33,6 +34,8 @@ module dl_reader
   input  logic [3:0]                entry_end_offset,
   input  logic [3:0]                entry_end_byte,
   input  logic                      entry_end_flagged,
+  input  logic [PAGE_STAMP_WIDTH-1:0] entry_stamp,
+  input  logic                      entry_old,
   input  logic                      table_link_write,
   input  logic [DL_PAGE_WIDTH-1:0]  table_link_from,
   input  logic [DL_PAGE_WIDTH-1:0]  table_link_to,
@@ -64,10 +67,6 @@ module dl_reader
   logic [PORTS-1:0]         port_set;
   logic                     joining;
   logic [PORTS-1:0]         held_elsewhere;
-  logic                     stamp_valid;
-  logic [DL_PAGE_WIDTH-1:0] stamp_page;
-  logic [STAMP_WIDTH-1:0]   stamp;
-  logic [STAMP_WIDTH-1:0]   stamp_age;
 
   // copy of the table entry of read_page
   logic                     entry_valid;
@@ -238,35 +237,43 @@ module dl_reader
     return_page <= read_page;
   end
 
-  // accept stamp of the newest message of the cell, reported when its word 0 is read
+  // accept stamp of the message being read, from its admission or from its first page's entry
+  logic [PAGE_STAMP_WIDTH-1:0] stamp;
+  logic                        stamp_old;
+  logic [PAGE_STAMP_WIDTH-1:0] stamp_age;
+  logic                        stamp_late;
+
+  assign stamp_age  = cycle_stamp[PAGE_STAMP_WIDTH-1:0] - stamp;
+  assign stamp_late = stamp_old | (stamp_age[PAGE_STAMP_WIDTH-1:8] != '0);
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      stamp_valid   <= 1'b0;
-      latency_start <= 1'b0;
+    if (load_admit) begin
+      stamp     <= admit_stamp[PAGE_STAMP_WIDTH-1:0];
+      stamp_old <= 1'b0;
+    end else if (entry_grant && read_first) begin
+      stamp     <= entry_stamp;
+      stamp_old <= entry_old;
     end else begin
-      latency_start <= 1'b0;
-      if (read_grant && read_first && stamp_valid && read_page == stamp_page) begin
-        stamp_valid   <= 1'b0;
-        latency_start <= 1'b1;
-      end
-      if (admit_here) begin
-        stamp_valid <= 1'b1;
-      end
+      stamp_old <= stamp_late;
     end
   end
 
-  // a stamp older than 255 cycles is moved up to stay 256 cycles old, as in the classifier
-  assign stamp_age = cycle_stamp - stamp;
+  // reported when word 0 is read, rebuilt to the full width, and 256 cycles old once late
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      latency_start <= 1'b0;
+    end else begin
+      latency_start <= read_grant & read_first;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (admit_here) begin
-      stamp_page <= admit_page;
-      stamp      <= admit_stamp;
-    end else if (stamp_age[STAMP_WIDTH-1:8] != '0) begin
-      stamp <= cycle_stamp - STAMP_WIDTH'(255);
-    end
     latency_ports <= read_ports;
-    latency_stamp <= stamp;
+    if (stamp_late) begin
+      latency_stamp <= cycle_stamp - STAMP_WIDTH'(256);
+    end else begin
+      latency_stamp <= cycle_stamp - STAMP_WIDTH'(stamp_age);
+    end
   end
 
 endmodule

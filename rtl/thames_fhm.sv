@@ -153,6 +153,11 @@ module thames_fhm
   logic [PORTS-1:0]                       stat_tx_sof;
 
   // downlink
+  // First-page stamps keep 9 bits. A stamp is written at most 258 cycles old, because the classifier
+  // holds an older one at 256, and the scan reaches each of the 64 entries within 64 cycles. An entry
+  // whose old bit is clear is therefore at most 322 cycles old, so its 9-bit age is exact.
+  localparam int PAGE_STAMP_WIDTH = 9;
+
   logic                                   in_valid;
   logic [127:0]                           in_data;
   logic [15:0]                            in_keep;
@@ -185,6 +190,8 @@ module thames_fhm
   logic [3:0]                             entry_end_offset;
   logic [3:0]                             entry_end_byte;
   logic                                   entry_end_flagged;
+  logic [PAGE_STAMP_WIDTH-1:0]            entry_stamp;
+  logic                                   entry_old;
   logic                                   table_link_write;
   logic [DL_PAGE_WIDTH-1:0]               table_link_from;
   logic [DL_PAGE_WIDTH-1:0]               table_link_to;
@@ -301,7 +308,9 @@ module thames_fhm
     .lookup_stamp       (lookup_stamp)
   );
 
-  dl_buffer u_dl_buffer (
+  dl_buffer #(
+    .PAGE_STAMP_WIDTH (PAGE_STAMP_WIDTH)
+  ) u_dl_buffer (
     .core_clk           (core_clk_root),
     .core_rst           (core_rst),
     .port_rst           (port_rst),
@@ -321,6 +330,7 @@ module thames_fhm
     .lookup_last_index  (lookup_last_index),
     .lookup_last_byte   (lookup_last_byte),
     .lookup_stamp       (lookup_stamp),
+    .cycle_stamp        (cycle_stamp),
     .cell_mask          (cell_mask),
     .admit_valid        (admit_valid),
     .admit_cell         (admit_cell),
@@ -351,6 +361,8 @@ module thames_fhm
     .entry_end_offset   (entry_end_offset),
     .entry_end_byte     (entry_end_byte),
     .entry_end_flagged  (entry_end_flagged),
+    .entry_stamp        (entry_stamp),
+    .entry_old          (entry_old),
     .table_link_write   (table_link_write),
     .table_link_from    (table_link_from),
     .table_link_to      (table_link_to),
@@ -376,7 +388,8 @@ module thames_fhm
   );
 
   dl_reader #(
-    .CELL (0)
+    .CELL             (0),
+    .PAGE_STAMP_WIDTH (PAGE_STAMP_WIDTH)
   ) u_dl_reader0 (
     .core_clk          (core_clk_root),
     .core_rst          (core_rst),
@@ -405,6 +418,8 @@ module thames_fhm
     .entry_end_offset  (entry_end_offset),
     .entry_end_byte    (entry_end_byte),
     .entry_end_flagged (entry_end_flagged),
+    .entry_stamp       (entry_stamp),
+    .entry_old         (entry_old),
     .table_link_write  (table_link_write),
     .table_link_from   (table_link_from),
     .table_link_to     (table_link_to),
@@ -431,7 +446,8 @@ module thames_fhm
   );
 
   dl_reader #(
-    .CELL (1)
+    .CELL             (1),
+    .PAGE_STAMP_WIDTH (PAGE_STAMP_WIDTH)
   ) u_dl_reader1 (
     .core_clk          (core_clk_root),
     .core_rst          (core_rst),
@@ -460,6 +476,8 @@ module thames_fhm
     .entry_end_offset  (entry_end_offset),
     .entry_end_byte    (entry_end_byte),
     .entry_end_flagged (entry_end_flagged),
+    .entry_stamp       (entry_stamp),
+    .entry_old         (entry_old),
     .table_link_write  (table_link_write),
     .table_link_from   (table_link_from),
     .table_link_to     (table_link_to),
@@ -486,7 +504,8 @@ module thames_fhm
   );
 
   dl_reader #(
-    .CELL (2)
+    .CELL             (2),
+    .PAGE_STAMP_WIDTH (PAGE_STAMP_WIDTH)
   ) u_dl_reader2 (
     .core_clk          (core_clk_root),
     .core_rst          (core_rst),
@@ -515,6 +534,8 @@ module thames_fhm
     .entry_end_offset  (entry_end_offset),
     .entry_end_byte    (entry_end_byte),
     .entry_end_flagged (entry_end_flagged),
+    .entry_stamp       (entry_stamp),
+    .entry_old         (entry_old),
     .table_link_write  (table_link_write),
     .table_link_from   (table_link_from),
     .table_link_to     (table_link_to),
@@ -541,7 +562,8 @@ module thames_fhm
   );
 
   dl_reader #(
-    .CELL (3)
+    .CELL             (3),
+    .PAGE_STAMP_WIDTH (PAGE_STAMP_WIDTH)
   ) u_dl_reader3 (
     .core_clk          (core_clk_root),
     .core_rst          (core_rst),
@@ -570,6 +592,8 @@ module thames_fhm
     .entry_end_offset  (entry_end_offset),
     .entry_end_byte    (entry_end_byte),
     .entry_end_flagged (entry_end_flagged),
+    .entry_stamp       (entry_stamp),
+    .entry_old         (entry_old),
     .table_link_write  (table_link_write),
     .table_link_from   (table_link_from),
     .table_link_to     (table_link_to),
