@@ -386,30 +386,34 @@ Counters are 32 bits wide, wrap, and are cleared only by core reset.
 Concurrent requests
 -------------------
 
-================================================= ==================================================================
-Requests that meet                                Outcome
-================================================= ==================================================================
-counter read in a cycle in which it counts        the value read holds every event up to the cycle before the read
-                                                  executes in core_clk; the event of that cycle shows in the next read
-register written during traffic                   the write takes effect in the cycle after it executes; a lookup,
-                                                  message start or combine that comes later uses the new value
-eAxC entry written while its frame is classified  a frame whose lookup cycle precedes the write keeps the old entry
-cell mask written inside a message                applies from the cell's next message start; a port taken out
-                                                  receives the message to its end
-DU writer and a reader on one bank                the writer has priority; the reader waits one cycle
-two cells' readers on one bank                    the turn rotates every cycle; the other reader waits
-combiner and a port's writer on one bank          the combiner has priority; the writer's buffer holds the word
-one tag delivered by several ports                combined once; a later copy is discarded (UL_LATE)
-cell's uplink disabled while copies are held      each copy is discarded when its own port offers it; a cell
-                                                  enabled again within the window can send a PRB without a copy
-                                                  that was delivered whole, counted in UL_MISSING
-CTRL.ul_enable, cell mask or eAxC entry written   copies already held are combined as held: the entry's present
-                                                  cell takes them, and its mask names the ports that must hold or
-                                                  be missing; a copy of a port outside that mask is still summed.
-                                                  An entry written with another ID sends them under the new ID
-two cells' PRBs ready in one cycle                taken in turn; the order is free
-two uplink messages ready at once                 sent one after the other; the order is free
-================================================= ==================================================================
+===================================================== ==================================================================
+Requests that meet                                    Outcome
+===================================================== ==================================================================
+counter read in a cycle in which it counts            the value read holds every event up to the cycle before the read
+                                                      executes in core_clk; the event of that cycle shows in the next read
+register written during traffic                       the write takes effect in the cycle after it executes; a lookup,
+                                                      message start or combine that comes later uses the new value
+eAxC entry written while its frame is classified      a frame whose lookup cycle precedes the write keeps the old entry
+cell mask written inside a message                    applies from the cell's next message start; a port taken out
+                                                      receives the message to its end
+DU writer and a reader on one bank                    the writer has priority; the reader waits one cycle
+two cells' readers on one bank                        the turn rotates every cycle; the other reader waits
+combiner and a port's writer on one bank              the combiner has priority; the writer's buffer holds the word
+one tag delivered by several ports                    combined once; a later copy is discarded (UL_LATE)
+cell's uplink disabled while copies are held          each copy is discarded when its own port offers it; a cell
+                                                      enabled again within the window can send a PRB without a copy
+                                                      that was delivered whole, counted in UL_MISSING
+CTRL.ul_enable, cell mask or eAxC entry written       copies already held are combined as held: the entry's present
+                                                      cell takes them, and its mask names the ports that must hold or
+                                                      be missing; a copy of a port outside that mask is still summed
+eAxC entry written with a new ID, old copies held     copies of the old ID still held, and messages combined from them
+                                                      and not yet in the send buffer, are discarded without a count; a
+                                                      message already in the send buffer leaves under the old ID with
+                                                      the old count. The new ID's PRBs wait for the old copies ahead of
+                                                      them on each port and leave with counts from 0
+two cells' PRBs ready in one cycle                    taken in turn; the order is free
+two uplink messages of different eAxCs ready at once  sent one after the other; the order is free
+===================================================== ==================================================================
 
 APB handshake across clocks
 ---------------------------
