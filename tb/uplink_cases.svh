@@ -19,6 +19,11 @@
   longint uc_message_cycle [$];
   int uc_message_first [$];
   int uc_message_count [$];
+  int uc_message_eaxc [$];
+  logic [49:0] uc_last_tag [int];
+
+  // expected prbs that may also never leave
+  bit uc_may_drop [longint];
 
   function automatic logic [49:0] uc_tag(input logic [15:0] eaxc, input logic [7:0] frame_id, input logic [3:0] subframe,
                                          input logic [5:0] slot, input logic [5:0] symbol, input int prb);
@@ -325,6 +330,7 @@
     eaxc = {uc_byte(22), uc_byte(23)};
     uc_message_first.push_back(start);
     uc_message_count.push_back(count);
+    uc_message_eaxc.push_back(eaxc);
     if (uc_beats > 64 || count < 1 || count > 8 || length != 36 + 28 * count ||
         {uc_byte(20), uc_byte(21)} != 16'(14 + 28 * count)) begin
       error($sformatf("du_ul message %0d: %0d bytes, numPrbu %0d", message, length, count));
@@ -349,6 +355,13 @@
     tag[15:10] = uc_byte(29)[5:0];
     tag[9:0] = 10'(start);
     first_tag = tag;
+
+    // the messages of one eAxC leave in tag order
+    if (uc_last_tag.exists(eaxc) && !tag_later(first_tag, uc_last_tag[eaxc]))
+      error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) leaves after a message that ended at PRB %0d of symbol %0d frame %0d",
+                      message, uc_tag_text(first_tag), count, uc_byte(24), uc_last_tag[eaxc][9:0],
+                      uc_last_tag[eaxc][15:10], uc_last_tag[eaxc][33:26]));
+    uc_last_tag[eaxc] = {first_tag[49:10], 10'(start + count - 1)};
 
     // a message follows the section of the lowest-numbered port that holds its first prb
     if (uc_required.exists(longint'(first_tag))) begin
@@ -443,7 +456,7 @@
     uc_wait_quiet(1500.0, 8000.0);
     missing = 0;
     foreach (uc_required[key]) begin
-      if (!uc_seen.exists(key)) begin
+      if (!uc_seen.exists(key) && !uc_may_drop.exists(key)) begin
         missing++;
         if (missing <= 5)
           error($sformatf("%s never left du_ul (expected from ports %b)", uc_tag_text(key[49:0]), uc_required[key]));
@@ -807,8 +820,52 @@
     uc_counter(REG_UL_SECTION_DROP, 0, "UL_SECTION_DROP with no section opened by a cut frame");
   endtask
 
-  localparam string UPLINK_CASES [7] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
-                                         "ul_reset_discard", "ul_lane4", "ul_header_cut"};
+  // entry given a new ID while copies of its old ID are held
+  // Port 3 sends nothing, so the three copies of 0x0A00 wait for the window when entry 0 takes 0x0B00. They may
+  // be discarded or leave as 0x0A00, but none may leave as 0x0B00 or end 0x0B00's tags, whose eight PRBs follow
+  // after the window.
+  task automatic uc_eaxc_renew();
+    logic [15:0] eaxcs [4];
+    int renewed;
+    int late;
+    int missing;
+    eaxcs = '{16'h0A00, 16'h0000, 16'h0000, 16'h0000};
+    uc_start(2000, eaxcs);
+    uc_level(4);
+    for (int p = 0; p < 3; p++)
+      uc_section(p, 16'h0A00, 6'd5, 12'd30, 0, 4, 8'd0);
+    for (int k = 0; k < 4; k++) begin
+      uc_expect(uc_tag(16'h0A00, 8'd0, 4'd0, 6'd0, 6'd5, k), 4'b0111);
+      uc_may_drop[longint'(uc_tag(16'h0A00, 8'd0, 4'd0, 6'd0, 6'd5, k))] = 1;
+    end
+    uc_drain();
+    #(200 * core_period);
+    renewed = uc_messages;
+    reg_write_checked(REG_EAXC, 32'h8000_0B00);
+    #(2600 * core_period);
+    for (int m = renewed; m < uc_messages; m++)
+      if (uc_message_eaxc[m] == 'h0B00)
+        error($sformatf("du_ul message %0d of eAxC 0x0b00 (PRBs %0d to %0d) left before any copy of 0x0b00 was sent",
+                        m, uc_message_first[m], uc_message_first[m] + uc_message_count[m] - 1));
+
+    uc_level(4);
+    for (int p = 0; p < 4; p++)
+      uc_section(p, 16'h0B00, 6'd5, 12'd31, 0, 8, 8'd0);
+    uc_expect_range(16'h0B00, 6'd5, 0, 7, 4'hF, 8'd0);
+    uc_drain();
+    uc_wait_quiet(500.0, 5000.0);
+
+    // only the old ID's twelve copies may count as late, and its four PRBs as missing port 3
+    uc_read(REG_UL_LATE, late);
+    if (late > 12)
+      error($sformatf("UL_LATE reads %0d after an entry took a new ID, at most 12 for the old ID's copies", late));
+    uc_read(REG_UL_MISSING, missing);
+    if (missing > 4)
+      error($sformatf("UL_MISSING reads %0d after an entry took a new ID, at most 4 for the old ID's PRBs", missing));
+  endtask
+
+  localparam string UPLINK_CASES [8] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+                                         "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -820,6 +877,7 @@
       "ul_reset_discard": uc_reset_discard();
       "ul_lane4": uc_lane4();
       "ul_header_cut": uc_header_cut();
+      "ul_eaxc_renew": uc_eaxc_renew();
       "ul_rate": uc_rate();
       default: error({"unknown test ", name});
     endcase
@@ -843,6 +901,9 @@
     uc_message_cycle.delete();
     uc_message_first.delete();
     uc_message_count.delete();
+    uc_message_eaxc.delete();
+    uc_last_tag.delete();
+    uc_may_drop.delete();
     uc_steps.delete();
     uc_counter_address.delete();
     uc_counter_value.delete();
