@@ -582,10 +582,80 @@
              low, high, cell_index);
   endtask
 
+  // DL_LATENCY while later frames of the cell wait
+  // Port 0 alone in cell 0 takes 1,500-byte frames back to back, so from the second frame on each waits for the
+  // lane well over 255 cycles. The register is read once each frame's start block is on the lane, while the next
+  // frame is still queued, and compared with the latencies that the lane shows.
+  task automatic latency_queue_case();
+    int frames [6];
+    int ids [$];
+    int low [6];
+    int high [6];
+    logic [31:0] values [6];
+    int largest_low;
+    int largest_high;
+    case_power_on(4'b0001, 32'h1);
+    reg_write_checked(REG_CELL_MASK, 32'h1);
+    reg_write_checked(REG_EAXC, 32'h8000_0000 | 32'(CASE_EAXC_A));
+    for (int k = 0; k < 6; k++) begin
+      frames[k] = case_dl_frame(CASE_EAXC_A, 1500, 8'(k));
+      ids.push_back(case_expect(frames[k], 0, 1));
+      du_queue.push_back(frames[k]);
+    end
+
+    // one read inside each of the first five frames
+    for (int k = 0; k < 5; k++) begin
+      bit seen;
+      wait_lane_start(0, 8000.0, seen);
+      if (!seen) begin
+        error($sformatf("latency under a queue: frame %0d never started on lane 0", k));
+        return;
+      end
+      #50;
+      case_read(port_reg(0, PORT_DL_LATENCY), values[k]);
+      if (!dec_in_frame[0] || exp_done[ids[k]])
+        error($sformatf("latency under a queue: frame %0d ended on lane 0 before DL_LATENCY was read", k));
+      while (dec_in_frame[0])
+        @(posedge ru_tx_clk);
+    end
+    case_wait_done(ids, 8000.0);
+
+    // each frame's latency from its start block on the lane, and the register against it
+    largest_low = 0;
+    largest_high = 0;
+    for (int k = 0; k < 5; k++) begin
+      real elapsed;
+      int last_low;
+      int last_high;
+      if (!exp_done[ids[k]]) begin
+        error($sformatf("latency under a queue: frame %0d did not arrive whole on port 0", k));
+        return;
+      end
+      elapsed = exp_start_time[ids[k]] - du_accept_time[frames[k]] - 2.0 * core_period;
+      low[k] = int'((elapsed - TX_CROSSING_MAX * tx_period) / core_period - 0.5);
+      high[k] = int'((elapsed - TX_CROSSING_MIN * tx_period) / core_period + 0.5);
+      last_low = low[k] > 255 ? 255 : low[k];
+      last_high = high[k] > 255 ? 255 : high[k];
+      largest_low = last_low > largest_low ? last_low : largest_low;
+      largest_high = last_high > largest_high ? last_high : largest_high;
+      $display("latency under a queue: frame %0d took %0d to %0d cycles, DL_LATENCY 0 reads 0x%04h", k, low[k],
+               high[k], values[k][15:0]);
+      if (int'(values[k][7:0]) < last_low || int'(values[k][7:0]) > last_high)
+        error($sformatf("DL_LATENCY 0 bits 7:0 read %0d inside frame %0d, whose latency is %0d to %0d cycles (saturating at 255)",
+                        values[k][7:0], k, low[k], high[k]));
+      if (int'(values[k][15:8]) < largest_low || int'(values[k][15:8]) > largest_high)
+        error($sformatf("DL_LATENCY 0 bits 15:8 read %0d inside frame %0d, the largest latency so far being %0d to %0d cycles",
+                        values[k][15:8], k, largest_low, largest_high));
+    end
+    if (low[1] <= 255)
+      error($sformatf("latency under a queue: the second frame waited only %0d to %0d cycles, so the case is not reached",
+                      low[1], high[1]));
+  endtask
+
   task automatic downlink_case(input string name);
     string names [$];
     if (name == "dl_cases")
-      names = '{"dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap"};
+      names = '{"dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue"};
     else
       names.push_back(name);
     foreach (names[k]) begin
@@ -598,6 +668,7 @@
         "dl_join": join_case();
         "dl_reset_ready": reset_ready_case();
         "rx_start_cut": rx_start_cut_case();
+        "dl_latency_queue": latency_queue_case();
         "dl_latency_wrap": begin
           // every cell has its own reader and stamp
           for (int c = 0; c < 4; c++)

@@ -3110,7 +3110,8 @@ module thames_tb;
         check_model = 0;
         start_file = 0;
       end
-      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap": begin
+      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue":
+      begin
         downlink_case(test_name);
         finish_run();
       end
