@@ -25,6 +25,9 @@
   // expected prbs that may also never leave
   bit uc_may_drop [longint];
 
+  // idle blocks after a terminate block, or the usual gap when negative
+  int uc_gap_blocks = -1;
+
   function automatic logic [49:0] uc_tag(input logic [15:0] eaxc, input logic [7:0] frame_id, input logic [3:0] subframe,
                                          input logic [5:0] slot, input logic [5:0] symbol, input int prb);
     return {eaxc, frame_id, subframe, slot, symbol, 10'(prb)};
@@ -102,7 +105,7 @@
     for (int i = 0; i < after.size() && fill + i < 7; i++)
       payload[8 * (fill + i + 1) +: 8] = after[i];
     uc_block(port, payload, 2'b10);
-    uc_pad(port, 7 - fill + 8 >= 12 ? 1 : 2);
+    uc_pad(port, uc_gap_blocks >= 0 ? uc_gap_blocks : 7 - fill + 8 >= 12 ? 1 : 2);
     uc_frames_sent++;
   endfunction
 
@@ -219,6 +222,13 @@
                                      input logic [11:0] section_id, input int start, input int count,
                                      input logic [7:0] frame_id = 8'd3, input bit lane4 = 0, input int tail = 0);
     uc_steps.push_back('{0, port, eaxc, symbol, section_id, start, count, frame_id, lane4, tail});
+  endfunction
+
+  // A section from lane 4 with tail bytes that leave two data bytes in its terminate block, so that with no idle
+  // block behind it the next frame follows after 9 idle characters.
+  function automatic void uc_tight(input int port, input logic [15:0] eaxc, input logic [5:0] symbol,
+                                   input logic [11:0] section_id, input int count, input logic [7:0] frame_id = 8'd3);
+    uc_section(port, eaxc, symbol, section_id, 0, count, frame_id, 1, count % 2 == 1 ? 2 : 6);
   endfunction
 
   function automatic void uc_cut(input int port, input logic [15:0] eaxc, input logic [5:0] symbol,
@@ -864,8 +874,47 @@
       error($sformatf("UL_MISSING reads %0d after an entry took a new ID, at most 4 for the old ID's PRBs", missing));
   endtask
 
-  localparam string UPLINK_CASES [8] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
-                                         "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew"};
+  // records of eAxCs whose IDs differ in their lowest bits
+  // Every port sends sections of 1 and 2 PRBs of four such eAxCs back to back from lane 4, each port in an order
+  // of its own, so that the ports' records meet at the lookup and an ID taken from the wrong beat of the input
+  // buffer still finds a valid entry, which only the sums and the counters then show.
+  task automatic uc_input_buffer();
+    logic [15:0] eaxcs [4];
+    eaxcs = '{16'h0130, 16'h0131, 16'h0132, 16'h0133};
+    uc_start(1100, eaxcs);
+    uc_gap_blocks = 0;
+    uc_level(4);
+    for (int round = 0; round < 16; round++) begin
+      int counts [4];
+      int order [4][4];
+      for (int e = 0; e < 4; e++)
+        counts[e] = 1 + uc_random(2);
+      for (int p = 0; p < 4; p++) begin
+        for (int e = 0; e < 4; e++)
+          order[p][e] = e;
+        for (int e = 3; e > 0; e--) begin
+          int pick;
+          int held;
+          pick = uc_random(e + 1);
+          held = order[p][e];
+          order[p][e] = order[p][pick];
+          order[p][pick] = held;
+        end
+        for (int e = 0; e < 4; e++)
+          uc_tight(p, eaxcs[order[p][e]], 6'(round), 12'(order[p][e]), counts[order[p][e]]);
+      end
+      for (int e = 0; e < 4; e++)
+        uc_expect_range(eaxcs[e], 6'(round), 0, counts[e] - 1, 4'hF);
+    end
+    uc_counter(REG_UL_SECTION_DROP, 0, "UL_SECTION_DROP after short sections back to back");
+    uc_counter(REG_UL_MISSING, 0, "UL_MISSING with every port sending every tag");
+    uc_counter(REG_UL_LATE, 0, "UL_LATE with every tag sent once");
+    uc_counter(REG_UL_FCS_DISCARD, 0, "UL_FCS_DISCARD with every FCS good");
+  endtask
+
+  localparam string UPLINK_CASES [9] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+                                         "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
+                                         "ul_input_buffer"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -878,6 +927,7 @@
       "ul_lane4": uc_lane4();
       "ul_header_cut": uc_header_cut();
       "ul_eaxc_renew": uc_eaxc_renew();
+      "ul_input_buffer": uc_input_buffer();
       "ul_rate": uc_rate();
       default: error({"unknown test ", name});
     endcase
@@ -904,6 +954,7 @@
     uc_message_eaxc.delete();
     uc_last_tag.delete();
     uc_may_drop.delete();
+    uc_gap_blocks = -1;
     uc_steps.delete();
     uc_counter_address.delete();
     uc_counter_value.delete();
