@@ -22,8 +22,9 @@
   int uc_message_eaxc [$];
   logic [49:0] uc_last_tag [int];
 
-  // expected prbs that may also never leave
+  // expected prbs that may also never leave, and the ports whose sum each prb carried
   bit uc_may_drop [longint];
+  logic [3:0] uc_left_ports [longint];
 
   // idle blocks after a terminate block, or the usual gap when negative
   int uc_gap_blocks = -1;
@@ -425,8 +426,10 @@
         for (int set = 1; set < uc_sets; set++) begin
           if ((4'(set) & ~senders) == 0 && prb == uc_sum(tag, 4'(set))) begin
             match = 4'(set);
-            if ((4'(set) & ~uc_optional[key]) == uc_required[key])
+            if ((4'(set) & ~uc_optional[key]) == uc_required[key]) begin
               found = 1;
+              uc_left_ports[key] = 4'(set);
+            end
           end
         end
         if (!found && match != 0)
@@ -912,6 +915,123 @@
     uc_counter(REG_UL_FCS_DISCARD, 0, "UL_FCS_DISCARD with every FCS good");
   endtask
 
+  // du_ul_tready low for 300 cycles in every 4,200
+  bit uc_stalls_on = 0;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (uc_stalls_on) begin
+        repeat (3900) @(negedge core_clk);
+        du_ul_tready = 0;
+        repeat (300) @(negedge core_clk);
+        du_ul_tready = 1;
+      end
+    end
+  end
+
+  // reset, each uplink cell of the masks given, two eAxCs a cell in entries 2c and 2c + 1, links up
+  task automatic uc_start_cells(input int window, input logic [3:0] masks [4], input logic [15:0] eaxcs [8]);
+    real up_time;
+    uc_on = 1;
+    uc_random_state = 32'(seed);
+    shadow_reset();
+    fork
+      core_reset_pulse(64 * core_period);
+      apb_reset_pulse(3 * apb_period);
+    join
+    #200;
+    reg_write_checked(REG_UL_WINDOW, window);
+    for (int i = 0; i < 8; i++)
+      if (masks[i / 2] != 0)
+        reg_write_checked(16'(REG_EAXC + 4 * i), {14'h2000, 2'(i / 2), eaxcs[i]});
+    for (int c = 0; c < 4; c++)
+      if (masks[c] != 0)
+        reg_write_checked(16'(REG_CELL_MASK + 4 * c), {23'd0, 1'b1, 4'd0, masks[c]});
+    for (int p = 0; p < 4; p++)
+      reg_write_checked(port_reg(p, PORT_CTRL), 32'h1);
+    reg_write_checked(REG_CTRL, 32'h2);
+    @(posedge ru_rx_clk[3]);
+    for (int p = 0; p < 4; p++)
+      lane_run[p] = 1;
+    wait_links(4'hF, 20000.0, up_time);
+    #300;
+  endtask
+
+  // message order of each eAxC
+  // As many uplink cells as the combiner carries, up to three, each with two eAxCs. Their ports send sections of
+  // 1 to 40 PRBs from lane 4 with 9 idle characters between frames while du_ul_tready falls for 300 cycles in
+  // every 4,200. A combiner that falls behind may drop sections, so a PRB may leave with fewer of its cell's ports
+  // or not at all, but the messages of each eAxC must leave in tag order and be counted in that order.
+  task automatic uc_eaxc_order();
+    logic [3:0] masks [4];
+    logic [15:0] eaxcs [8];
+    int cells;
+    int expected;
+    int section_drops;
+    int missing;
+    int late;
+    int partial;
+    cells = MAX_UL_CELLS >= 3 ? 3 : MAX_UL_CELLS;
+    case (cells)
+      3: masks = '{4'b0011, 4'b0100, 4'b1000, 4'b0000};
+      2: masks = '{4'b0011, 4'b1100, 4'b0000, 4'b0000};
+      default: masks = '{4'b1111, 4'b0000, 4'b0000, 4'b0000};
+    endcase
+    for (int i = 0; i < 8; i++)
+      eaxcs[i] = 16'h0500 + 16'(16 * (i / 2) + i % 2);
+    uc_start_cells(UL_WINDOW_LIMIT, masks, eaxcs);
+    uc_gap_blocks = 0;
+    uc_stalls_on = 1;
+    uc_level(4);
+    for (int c = 0; c < cells; c++) begin
+      for (int round = 0; round < 28; round++) begin
+        int first;
+        first = uc_random(2);
+        for (int k = 0; k < 2; k++) begin
+          int e;
+          int count;
+          e = 2 * c + (first + k) % 2;
+          count = 1 + uc_random(40);
+          for (int p = 0; p < 4; p++)
+            if (masks[c][p])
+              uc_tight(p, eaxcs[e], 6'(round % 14), 12'(round), count, 8'(3 + round / 14));
+          for (int prb = 0; prb < count; prb++) begin
+            logic [49:0] tag;
+            tag = uc_tag(eaxcs[e], 8'(3 + round / 14), 4'd0, 6'd0, 6'(round % 14), prb);
+            uc_expect(tag, 4'd0, masks[c]);
+            uc_may_drop[longint'(tag)] = 1;
+          end
+        end
+      end
+    end
+    uc_drain();
+    uc_wait_quiet(1500.0, 8000.0);
+    uc_stalls_on = 0;
+    uc_finish();
+    expected = uc_required.size();
+    uc_read(REG_UL_SECTION_DROP, section_drops);
+    uc_read(REG_UL_MISSING, missing);
+    uc_read(REG_UL_LATE, late);
+    $display("ul_eaxc_order: %0d lanes, %0d cells, %0d of %0d PRBs left in %0d messages; UL_SECTION_DROP %0d, UL_MISSING %0d, UL_LATE %0d",
+             thames_pkg::COMBINER_LANES, cells, uc_seen.size(), expected, uc_messages, section_drops, missing, late);
+    if (uc_messages == 0)
+      error("ul_eaxc_order: no message left du_ul");
+
+    // a prb without some port of its cell counts in UL_MISSING, and only a dropped section loses one
+    partial = 0;
+    foreach (uc_left_ports[key])
+      if (uc_left_ports[key] != uc_optional[key])
+        partial++;
+    if (partial != missing)
+      error($sformatf("ul_eaxc_order: %0d PRBs left without every port of their cell, UL_MISSING reads %0d", partial,
+                      missing));
+    if (section_drops == 0 && uc_seen.size() != expected)
+      error($sformatf("ul_eaxc_order: %0d of %0d PRBs left with UL_SECTION_DROP at 0", uc_seen.size(), expected));
+    if (late != 0)
+      error($sformatf("ul_eaxc_order: UL_LATE reads %0d with every tag sent once by each port", late));
+  endtask
+
   localparam string UPLINK_CASES [9] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
                                          "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
                                          "ul_input_buffer"};
@@ -929,9 +1049,10 @@
       "ul_eaxc_renew": uc_eaxc_renew();
       "ul_input_buffer": uc_input_buffer();
       "ul_rate": uc_rate();
+      "ul_eaxc_order": uc_eaxc_order();
       default: error({"unknown test ", name});
     endcase
-    if (name != "ul_rate")
+    if (name != "ul_rate" && name != "ul_eaxc_order")
       uc_finish();
   endtask
 
@@ -954,7 +1075,9 @@
     uc_message_eaxc.delete();
     uc_last_tag.delete();
     uc_may_drop.delete();
+    uc_left_ports.delete();
     uc_gap_blocks = -1;
+    uc_stalls_on = 0;
     uc_steps.delete();
     uc_counter_address.delete();
     uc_counter_value.delete();

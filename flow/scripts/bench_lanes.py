@@ -58,7 +58,7 @@ def build(lanes, folder, design, models, jobs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 6])
-    parser.add_argument("--test", default="ul_rate")
+    parser.add_argument("--tests", nargs="+", default=["ul_rate", "ul_eaxc_order"])
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "lanes")
     args = parser.parse_args()
@@ -81,21 +81,24 @@ def main():
         folder = args.build / str(lanes)
         folder.mkdir()
         program = build(lanes, folder, design, models, args.jobs)
-        log = folder / f"{args.test}.log"
-        run([str(program), f"+test={args.test}", f"+period_ns={period:g}"], log, ROOT, 300)
-        lines = log.read_text(errors="replace").splitlines()
-        verdict = [line for line in lines if line.startswith("BENCH ")]
-        passed = verdict == ["BENCH PASS"] and not any(line.startswith("ERROR") for line in lines)
-        for line in lines:
-            if line.startswith(("ERROR", "combiner rate", args.test)):
-                print(f"{lanes} lanes: {line}")
-        print(f"{lanes} lanes: {'PASS' if passed else 'FAIL'} {args.test} in {time.time() - started:.0f} s, see {log}")
-        if not passed:
-            failed.append(lanes)
+        print(f"{lanes} lanes: built in {time.time() - started:.0f} s")
+        for test in args.tests:
+            started = time.time()
+            log = folder / f"{test}.log"
+            run([str(program), f"+test={test}", f"+period_ns={period:g}"], log, ROOT, 300)
+            lines = log.read_text(errors="replace").splitlines()
+            verdict = [line for line in lines if line.startswith("BENCH ")]
+            passed = verdict == ["BENCH PASS"] and not any(line.startswith("ERROR") for line in lines)
+            for line in lines:
+                if line.startswith(("ERROR", "combiner rate", test)):
+                    print(f"{lanes} lanes: {line}")
+            print(f"{lanes} lanes: {'PASS' if passed else 'FAIL'} {test} in {time.time() - started:.0f} s, see {log}")
+            if not passed:
+                failed.append(f"{test} at {lanes} lanes")
 
     if failed:
-        fail(f"{args.test} failed at {', '.join(map(str, failed))} lanes")
-    print(f"bench_lanes: PASS {args.test} at {', '.join(map(str, args.lanes))} lanes")
+        fail(f"{', '.join(failed)}")
+    print(f"bench_lanes: PASS {', '.join(args.tests)} at {', '.join(map(str, args.lanes))} lanes")
 
 
 if __name__ == "__main__":
