@@ -3082,7 +3082,7 @@ module thames_tb;
     case (test_name)
       "workload", "dl_basic", "dl_pool", "ul_skew", "ul_skew_1050", "ul_order", "ul_two_cells": ;
       "ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut", "ul_reset_discard", "ul_lane4",
-      "ul_header_cut", "ul_rate": begin
+      "ul_header_cut", "ul_eaxc_renew", "ul_input_buffer", "ul_rate", "ul_eaxc_order": begin
         uplink_case(test_name);
         finish_run();
       end
@@ -3110,7 +3110,8 @@ module thames_tb;
         check_model = 0;
         start_file = 0;
       end
-      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap": begin
+      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue":
+      begin
         downlink_case(test_name);
         finish_run();
       end

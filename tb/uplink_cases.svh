@@ -19,6 +19,15 @@
   longint uc_message_cycle [$];
   int uc_message_first [$];
   int uc_message_count [$];
+  int uc_message_eaxc [$];
+  logic [49:0] uc_last_tag [int];
+
+  // expected prbs that may also never leave, and the ports whose sum each prb carried
+  bit uc_may_drop [longint];
+  logic [3:0] uc_left_ports [longint];
+
+  // idle blocks after a terminate block, or the usual gap when negative
+  int uc_gap_blocks = -1;
 
   function automatic logic [49:0] uc_tag(input logic [15:0] eaxc, input logic [7:0] frame_id, input logic [3:0] subframe,
                                          input logic [5:0] slot, input logic [5:0] symbol, input int prb);
@@ -97,7 +106,7 @@
     for (int i = 0; i < after.size() && fill + i < 7; i++)
       payload[8 * (fill + i + 1) +: 8] = after[i];
     uc_block(port, payload, 2'b10);
-    uc_pad(port, 7 - fill + 8 >= 12 ? 1 : 2);
+    uc_pad(port, uc_gap_blocks >= 0 ? uc_gap_blocks : 7 - fill + 8 >= 12 ? 1 : 2);
     uc_frames_sent++;
   endfunction
 
@@ -216,6 +225,13 @@
     uc_steps.push_back('{0, port, eaxc, symbol, section_id, start, count, frame_id, lane4, tail});
   endfunction
 
+  // A section from lane 4 with tail bytes that leave two data bytes in its terminate block, so that with no idle
+  // block behind it the next frame follows after 9 idle characters.
+  function automatic void uc_tight(input int port, input logic [15:0] eaxc, input logic [5:0] symbol,
+                                   input logic [11:0] section_id, input int count, input logic [7:0] frame_id = 8'd3);
+    uc_section(port, eaxc, symbol, section_id, 0, count, frame_id, 1, count % 2 == 1 ? 2 : 6);
+  endfunction
+
   function automatic void uc_cut(input int port, input logic [15:0] eaxc, input logic [5:0] symbol,
                                  input logic [11:0] section_id, input bit lane4);
     uc_steps.push_back('{3, port, eaxc, symbol, section_id, 0, 2, 8'd3, lane4, 0});
@@ -325,6 +341,7 @@
     eaxc = {uc_byte(22), uc_byte(23)};
     uc_message_first.push_back(start);
     uc_message_count.push_back(count);
+    uc_message_eaxc.push_back(eaxc);
     if (uc_beats > 64 || count < 1 || count > 8 || length != 36 + 28 * count ||
         {uc_byte(20), uc_byte(21)} != 16'(14 + 28 * count)) begin
       error($sformatf("du_ul message %0d: %0d bytes, numPrbu %0d", message, length, count));
@@ -349,6 +366,13 @@
     tag[15:10] = uc_byte(29)[5:0];
     tag[9:0] = 10'(start);
     first_tag = tag;
+
+    // the messages of one eAxC leave in tag order
+    if (uc_last_tag.exists(eaxc) && !tag_later(first_tag, uc_last_tag[eaxc]))
+      error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) leaves after a message that ended at PRB %0d of symbol %0d frame %0d",
+                      message, uc_tag_text(first_tag), count, uc_byte(24), uc_last_tag[eaxc][9:0],
+                      uc_last_tag[eaxc][15:10], uc_last_tag[eaxc][33:26]));
+    uc_last_tag[eaxc] = {first_tag[49:10], 10'(start + count - 1)};
 
     // a message follows the section of the lowest-numbered port that holds its first prb
     if (uc_required.exists(longint'(first_tag))) begin
@@ -402,8 +426,10 @@
         for (int set = 1; set < uc_sets; set++) begin
           if ((4'(set) & ~senders) == 0 && prb == uc_sum(tag, 4'(set))) begin
             match = 4'(set);
-            if ((4'(set) & ~uc_optional[key]) == uc_required[key])
+            if ((4'(set) & ~uc_optional[key]) == uc_required[key]) begin
               found = 1;
+              uc_left_ports[key] = 4'(set);
+            end
           end
         end
         if (!found && match != 0)
@@ -443,7 +469,7 @@
     uc_wait_quiet(1500.0, 8000.0);
     missing = 0;
     foreach (uc_required[key]) begin
-      if (!uc_seen.exists(key)) begin
+      if (!uc_seen.exists(key) && !uc_may_drop.exists(key)) begin
         missing++;
         if (missing <= 5)
           error($sformatf("%s never left du_ul (expected from ports %b)", uc_tag_text(key[49:0]), uc_required[key]));
@@ -807,8 +833,208 @@
     uc_counter(REG_UL_SECTION_DROP, 0, "UL_SECTION_DROP with no section opened by a cut frame");
   endtask
 
-  localparam string UPLINK_CASES [7] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
-                                         "ul_reset_discard", "ul_lane4", "ul_header_cut"};
+  // entry given a new ID while copies of its old ID are held
+  // Port 3 sends nothing, so the three copies of 0x0A00 wait for the window when entry 0 takes 0x0B00. They may
+  // be discarded or leave as 0x0A00, but none may leave as 0x0B00 or end 0x0B00's tags, whose eight PRBs follow
+  // after the window.
+  task automatic uc_eaxc_renew();
+    logic [15:0] eaxcs [4];
+    int renewed;
+    int late;
+    int missing;
+    eaxcs = '{16'h0A00, 16'h0000, 16'h0000, 16'h0000};
+    uc_start(2000, eaxcs);
+    uc_level(4);
+    for (int p = 0; p < 3; p++)
+      uc_section(p, 16'h0A00, 6'd5, 12'd30, 0, 4, 8'd0);
+    for (int k = 0; k < 4; k++) begin
+      uc_expect(uc_tag(16'h0A00, 8'd0, 4'd0, 6'd0, 6'd5, k), 4'b0111);
+      uc_may_drop[longint'(uc_tag(16'h0A00, 8'd0, 4'd0, 6'd0, 6'd5, k))] = 1;
+    end
+    uc_drain();
+    #(200 * core_period);
+    renewed = uc_messages;
+    reg_write_checked(REG_EAXC, 32'h8000_0B00);
+    #(2600 * core_period);
+    for (int m = renewed; m < uc_messages; m++)
+      if (uc_message_eaxc[m] == 'h0B00)
+        error($sformatf("du_ul message %0d of eAxC 0x0b00 (PRBs %0d to %0d) left before any copy of 0x0b00 was sent",
+                        m, uc_message_first[m], uc_message_first[m] + uc_message_count[m] - 1));
+
+    uc_level(4);
+    for (int p = 0; p < 4; p++)
+      uc_section(p, 16'h0B00, 6'd5, 12'd31, 0, 8, 8'd0);
+    uc_expect_range(16'h0B00, 6'd5, 0, 7, 4'hF, 8'd0);
+    uc_drain();
+    uc_wait_quiet(500.0, 5000.0);
+
+    // only the old ID's twelve copies may count as late, and its four PRBs as missing port 3
+    uc_read(REG_UL_LATE, late);
+    if (late > 12)
+      error($sformatf("UL_LATE reads %0d after an entry took a new ID, at most 12 for the old ID's copies", late));
+    uc_read(REG_UL_MISSING, missing);
+    if (missing > 4)
+      error($sformatf("UL_MISSING reads %0d after an entry took a new ID, at most 4 for the old ID's PRBs", missing));
+  endtask
+
+  // records of eAxCs whose IDs differ in their lowest bits
+  // Every port sends sections of 1 and 2 PRBs of four such eAxCs back to back from lane 4, each port in an order
+  // of its own, so that the ports' records meet at the lookup and an ID taken from the wrong beat of the input
+  // buffer still finds a valid entry, which only the sums and the counters then show.
+  task automatic uc_input_buffer();
+    logic [15:0] eaxcs [4];
+    eaxcs = '{16'h0130, 16'h0131, 16'h0132, 16'h0133};
+    uc_start(1100, eaxcs);
+    uc_gap_blocks = 0;
+    uc_level(4);
+    for (int round = 0; round < 16; round++) begin
+      int counts [4];
+      int order [4][4];
+      for (int e = 0; e < 4; e++)
+        counts[e] = 1 + uc_random(2);
+      for (int p = 0; p < 4; p++) begin
+        for (int e = 0; e < 4; e++)
+          order[p][e] = e;
+        for (int e = 3; e > 0; e--) begin
+          int pick;
+          int held;
+          pick = uc_random(e + 1);
+          held = order[p][e];
+          order[p][e] = order[p][pick];
+          order[p][pick] = held;
+        end
+        for (int e = 0; e < 4; e++)
+          uc_tight(p, eaxcs[order[p][e]], 6'(round), 12'(order[p][e]), counts[order[p][e]]);
+      end
+      for (int e = 0; e < 4; e++)
+        uc_expect_range(eaxcs[e], 6'(round), 0, counts[e] - 1, 4'hF);
+    end
+    uc_counter(REG_UL_SECTION_DROP, 0, "UL_SECTION_DROP after short sections back to back");
+    uc_counter(REG_UL_MISSING, 0, "UL_MISSING with every port sending every tag");
+    uc_counter(REG_UL_LATE, 0, "UL_LATE with every tag sent once");
+    uc_counter(REG_UL_FCS_DISCARD, 0, "UL_FCS_DISCARD with every FCS good");
+  endtask
+
+  // du_ul_tready low for 300 cycles in every 4,200
+  bit uc_stalls_on = 0;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      if (uc_stalls_on) begin
+        repeat (3900) @(negedge core_clk);
+        du_ul_tready = 0;
+        repeat (300) @(negedge core_clk);
+        du_ul_tready = 1;
+      end
+    end
+  end
+
+  // reset, each uplink cell of the masks given, two eAxCs a cell in entries 2c and 2c + 1, links up
+  task automatic uc_start_cells(input int window, input logic [3:0] masks [4], input logic [15:0] eaxcs [8]);
+    real up_time;
+    uc_on = 1;
+    uc_random_state = 32'(seed);
+    shadow_reset();
+    fork
+      core_reset_pulse(64 * core_period);
+      apb_reset_pulse(3 * apb_period);
+    join
+    #200;
+    reg_write_checked(REG_UL_WINDOW, window);
+    for (int i = 0; i < 8; i++)
+      if (masks[i / 2] != 0)
+        reg_write_checked(16'(REG_EAXC + 4 * i), {14'h2000, 2'(i / 2), eaxcs[i]});
+    for (int c = 0; c < 4; c++)
+      if (masks[c] != 0)
+        reg_write_checked(16'(REG_CELL_MASK + 4 * c), {23'd0, 1'b1, 4'd0, masks[c]});
+    for (int p = 0; p < 4; p++)
+      reg_write_checked(port_reg(p, PORT_CTRL), 32'h1);
+    reg_write_checked(REG_CTRL, 32'h2);
+    @(posedge ru_rx_clk[3]);
+    for (int p = 0; p < 4; p++)
+      lane_run[p] = 1;
+    wait_links(4'hF, 20000.0, up_time);
+    #300;
+  endtask
+
+  // message order of each eAxC
+  // As many uplink cells as the combiner carries, up to three, each with two eAxCs. Their ports send sections of
+  // 1 to 40 PRBs from lane 4 with 9 idle characters between frames while du_ul_tready falls for 300 cycles in
+  // every 4,200. A combiner that falls behind may drop sections, so a PRB may leave with fewer of its cell's ports
+  // or not at all, but the messages of each eAxC must leave in tag order and be counted in that order.
+  task automatic uc_eaxc_order();
+    logic [3:0] masks [4];
+    logic [15:0] eaxcs [8];
+    int cells;
+    int expected;
+    int section_drops;
+    int missing;
+    int late;
+    int partial;
+    cells = MAX_UL_CELLS >= 3 ? 3 : MAX_UL_CELLS;
+    case (cells)
+      3: masks = '{4'b0011, 4'b0100, 4'b1000, 4'b0000};
+      2: masks = '{4'b0011, 4'b1100, 4'b0000, 4'b0000};
+      default: masks = '{4'b1111, 4'b0000, 4'b0000, 4'b0000};
+    endcase
+    for (int i = 0; i < 8; i++)
+      eaxcs[i] = 16'h0500 + 16'(16 * (i / 2) + i % 2);
+    uc_start_cells(UL_WINDOW_LIMIT, masks, eaxcs);
+    uc_gap_blocks = 0;
+    uc_stalls_on = 1;
+    uc_level(4);
+    for (int c = 0; c < cells; c++) begin
+      for (int round = 0; round < 28; round++) begin
+        int first;
+        first = uc_random(2);
+        for (int k = 0; k < 2; k++) begin
+          int e;
+          int count;
+          e = 2 * c + (first + k) % 2;
+          count = 1 + uc_random(40);
+          for (int p = 0; p < 4; p++)
+            if (masks[c][p])
+              uc_tight(p, eaxcs[e], 6'(round % 14), 12'(round), count, 8'(3 + round / 14));
+          for (int prb = 0; prb < count; prb++) begin
+            logic [49:0] tag;
+            tag = uc_tag(eaxcs[e], 8'(3 + round / 14), 4'd0, 6'd0, 6'(round % 14), prb);
+            uc_expect(tag, 4'd0, masks[c]);
+            uc_may_drop[longint'(tag)] = 1;
+          end
+        end
+      end
+    end
+    uc_drain();
+    uc_wait_quiet(1500.0, 8000.0);
+    uc_stalls_on = 0;
+    uc_finish();
+    expected = uc_required.size();
+    uc_read(REG_UL_SECTION_DROP, section_drops);
+    uc_read(REG_UL_MISSING, missing);
+    uc_read(REG_UL_LATE, late);
+    $display("ul_eaxc_order: %0d lanes, %0d cells, %0d of %0d PRBs left in %0d messages; UL_SECTION_DROP %0d, UL_MISSING %0d, UL_LATE %0d",
+             thames_pkg::COMBINER_LANES, cells, uc_seen.size(), expected, uc_messages, section_drops, missing, late);
+    if (uc_messages == 0)
+      error("ul_eaxc_order: no message left du_ul");
+
+    // a prb without some port of its cell counts in UL_MISSING, and only a dropped section loses one
+    partial = 0;
+    foreach (uc_left_ports[key])
+      if (uc_left_ports[key] != uc_optional[key])
+        partial++;
+    if (partial != missing)
+      error($sformatf("ul_eaxc_order: %0d PRBs left without every port of their cell, UL_MISSING reads %0d", partial,
+                      missing));
+    if (section_drops == 0 && uc_seen.size() != expected)
+      error($sformatf("ul_eaxc_order: %0d of %0d PRBs left with UL_SECTION_DROP at 0", uc_seen.size(), expected));
+    if (late != 0)
+      error($sformatf("ul_eaxc_order: UL_LATE reads %0d with every tag sent once by each port", late));
+  endtask
+
+  localparam string UPLINK_CASES [9] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+                                         "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
+                                         "ul_input_buffer"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -820,10 +1046,13 @@
       "ul_reset_discard": uc_reset_discard();
       "ul_lane4": uc_lane4();
       "ul_header_cut": uc_header_cut();
+      "ul_eaxc_renew": uc_eaxc_renew();
+      "ul_input_buffer": uc_input_buffer();
       "ul_rate": uc_rate();
+      "ul_eaxc_order": uc_eaxc_order();
       default: error({"unknown test ", name});
     endcase
-    if (name != "ul_rate")
+    if (name != "ul_rate" && name != "ul_eaxc_order")
       uc_finish();
   endtask
 
@@ -843,6 +1072,12 @@
     uc_message_cycle.delete();
     uc_message_first.delete();
     uc_message_count.delete();
+    uc_message_eaxc.delete();
+    uc_last_tag.delete();
+    uc_may_drop.delete();
+    uc_left_ports.delete();
+    uc_gap_blocks = -1;
+    uc_stalls_on = 0;
     uc_steps.delete();
     uc_counter_address.delete();
     uc_counter_value.delete();
