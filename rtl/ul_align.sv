@@ -93,6 +93,9 @@ module ul_align
   logic [3:0][15:0][9:0]  entry_head_prb;
   logic [3:0][15:0][9:0]  entry_end_prb;
   logic [3:0][15:0][4:0]  entry_head_page;
+  logic [3:0][15:0]       entry_more;
+  logic [3:0][15:0]       entry_has_next;
+  logic [3:0][15:0][3:0]  entry_next;
   logic [3:0][31:0]       page_expired;
   logic [3:0]             consume_valid;
   logic [3:0]             consume_read;
@@ -127,6 +130,9 @@ module ul_align
       .entry_head_prb  (entry_head_prb[p]),
       .entry_end_prb   (entry_end_prb[p]),
       .entry_head_page (entry_head_page[p]),
+      .entry_more      (entry_more[p]),
+      .entry_has_next  (entry_has_next[p]),
+      .entry_next      (entry_next[p]),
       .page_expired    (page_expired[p]),
       .consume_valid   (consume_valid[p]),
       .consume_read    (consume_read[p]),
@@ -161,6 +167,9 @@ module ul_align
     .entry_head_prb  (entry_head_prb),
     .entry_end_prb   (entry_end_prb),
     .entry_head_page (entry_head_page),
+    .entry_more      (entry_more),
+    .entry_has_next  (entry_has_next),
+    .entry_next      (entry_next),
     .page_expired    (page_expired),
     .discard_now     (discard_now),
     .consume_valid   (consume_valid),

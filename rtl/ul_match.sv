@@ -20,6 +20,9 @@ module ul_match
   input  logic [3:0][15:0][9:0]  entry_head_prb,
   input  logic [3:0][15:0][9:0]  entry_end_prb,
   input  logic [3:0][15:0][4:0]  entry_head_page,
+  input  logic [3:0][15:0]       entry_more,
+  input  logic [3:0][15:0]       entry_has_next,
+  input  logic [3:0][15:0][3:0]  entry_next,
   input  logic [3:0][31:0]       page_expired,
   input  logic [3:0]             discard_now,
 
@@ -49,6 +52,10 @@ module ul_match
   localparam int GROUPS = (UL_PRB_COMPONENTS + LANES - 1) / LANES;
   localparam int FILLS = 924 / (100 * GROUPS) > 4 ? 4 : 924 / (100 * GROUPS);
   localparam int WAIT_WIDTH = $clog2(GROUPS);
+
+  // From one issue to the next through select, look, fetch and compare takes four cycles, and more at a section
+  // change, which only six cycles a PRB absorb. Below that an issued tag's next PRB goes straight to the look stage.
+  localparam bit CHAIN = GROUPS < 6;
 
   // a PRB that does not continue its cell's open message waits while that message still grows, because
   // every message switch costs a send-buffer round trip. A port adds a PRB every 9.24 cycles.
@@ -145,6 +152,25 @@ module ul_match
   logic            compare_late;
   logic [23:0]     compare_tag_time;
   logic [9:0]      compare_tag_prb;
+
+  // chained candidate, the next PRB of the tag just issued
+  logic            look_chain;
+  logic [3:0]      look_follow;
+  logic [23:0]     look_chain_time;
+  logic [9:0]      look_chain_prb;
+  logic            fetch_chain;
+  logic [23:0]     fetch_chain_time;
+  logic [9:0]      fetch_chain_prb;
+  logic [3:0]      fetch_behind;
+  logic [3:0]      fetch_more;
+  logic [3:0]      fetch_has_next;
+  logic [3:0][3:0] fetch_next;
+  logic [3:0]      compare_has_next;
+  logic [3:0][3:0] compare_next;
+  logic            chain_go;
+  logic [3:0]      chain_follow;
+  logic [3:0]      chain_front_valid;
+  logic [3:0][3:0] chain_front;
 
   // last tag combined per eAxC
   logic [31:0]       last_valid;
@@ -310,6 +336,7 @@ module ul_match
   always_ff @(posedge clk) begin
     if (rst) begin
       look_valid <= 1'b0;
+      look_chain <= 1'b0;
     end else if (!stall) begin
       look_valid       <= select_valid && !squash_all && !(act && select_index == compare_index);
       look_port        <= select_port;
@@ -319,6 +346,25 @@ module ul_match
       look_front_valid <= front_found;
       look_front       <= front_entry;
       look_hit         <= front_hit;
+
+      // chained candidate in place of the selected one
+      look_chain      <= chain_go;
+      look_follow     <= '0;
+      look_chain_time <= compare_tag_time;
+      look_chain_prb  <= compare_tag_prb + 10'd1;
+      if (chain_go) begin
+        look_valid       <= !squash_all;
+        look_port        <= compare_port;
+        look_index       <= compare_index;
+        look_index_hit   <= 32'(1) << compare_index;
+        look_cell        <= compare_cell;
+        look_front_valid <= chain_front_valid;
+        look_front       <= chain_front;
+        look_follow      <= chain_follow;
+        for (int q = 0; q < 4; q++) begin
+          look_hit[q] <= chain_front_valid[q] ? 16'(1) << chain_front[q] : 16'd0;
+        end
+      end
     end
   end
 
@@ -332,6 +378,10 @@ module ul_match
   logic [3:0]       head_valid;
   logic [3:0]       head_avail;
   logic [3:0]       head_ended;
+  logic [3:0]       head_more;
+  logic [3:0]       head_has_next;
+  logic [3:0][3:0]  head_next;
+  logic [3:0]       head_follow;
   logic             last_hit_valid;
   logic [23:0]      last_hit_time;
   logic [9:0]       last_hit_prb;
@@ -356,7 +406,7 @@ module ul_match
         head_avail[q] = head_avail[q] | (entry_avail[q][e] & look_hit[q][e]);
         head_ended[q] = head_ended[q] | (entry_ended[q][e] & look_hit[q][e]);
       end
-      head_check[q] = look_front_valid[q] && head_valid[q] && head_index[q] == look_index;
+      head_check[q] = look_front_valid[q] && (head_valid[q] || head_follow[q]) && head_index[q] == look_index;
     end
     last_hit_valid = 1'b0;
     last_hit_time  = '0;
@@ -368,9 +418,26 @@ module ul_match
     end
   end
 
+  // chained reads: a second PRB waiting, the link to the next section, and that section before it is promoted
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      head_more[q]     = 1'b0;
+      head_has_next[q] = 1'b0;
+      head_next[q]     = '0;
+      head_follow[q]   = 1'b0;
+      for (int e = 0; e < 16; e++) begin
+        head_more[q]     = head_more[q] | (entry_more[q][e] & look_hit[q][e]);
+        head_has_next[q] = head_has_next[q] | (entry_has_next[q][e] & look_hit[q][e]);
+        head_next[q]     = head_next[q] | (entry_next[q][e] & {4{look_hit[q][e]}});
+        head_follow[q]   = head_follow[q] | (CHAIN & entry_valid[q][e] & look_follow[q] & look_hit[q][e]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_valid <= 1'b0;
+      fetch_chain <= 1'b0;
     end else if (!stall) begin
       fetch_valid       <= look_valid && head_check[look_port] && (look_front_valid & ~head_check) == 4'd0
                            && !squash_all && !(act && look_index == compare_index);
@@ -392,10 +459,32 @@ module ul_match
       fetch_last_valid <= last_hit_valid;
       fetch_last_time  <= last_hit_time;
       fetch_last_prb   <= last_hit_prb;
+
+      fetch_chain      <= look_chain;
+      fetch_chain_time <= look_chain_time;
+      fetch_chain_prb  <= look_chain_prb;
+      fetch_more       <= head_more;
+      fetch_has_next   <= head_has_next;
+      fetch_next       <= head_next;
+
+      // a head read in the cycle that the store takes its PRB is one PRB behind
+      for (int q = 0; q < 4; q++) begin
+        fetch_behind[q] <= consume_valid[q] && (consume_select[q] & look_hit[q]) != 16'd0;
+      end
     end
   end
 
   // compare every port's head with the candidate tag
+  logic [23:0] candidate_time;
+  logic [9:0]  candidate_prb;
+  logic [3:0]  candidate_behind;
+
+  assign candidate_time   = CHAIN && fetch_chain ? fetch_chain_time : fetch_tag_time;
+  assign candidate_prb    = CHAIN && fetch_chain ? fetch_chain_prb : fetch_tag_prb;
+  assign candidate_behind = CHAIN ? fetch_behind : 4'd0;
+
+  // A head one PRB behind holds the chained tag by construction. Its expiry is left out, because the next PRB may
+  // lie in the next page, so a tag that needs the window waits for the copy that comes through select.
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
@@ -406,21 +495,26 @@ module ul_match
       compare_cell        <= fetch_cell;
       compare_front       <= fetch_front;
       compare_front_valid <= fetch_front_valid;
-      compare_avail       <= fetch_avail;
+      compare_avail       <= (fetch_avail & ~candidate_behind) | (fetch_more & candidate_behind);
       compare_ended       <= fetch_ended;
-      compare_expired     <= fetch_expired;
-      compare_tag_time    <= fetch_tag_time;
-      compare_tag_prb     <= fetch_tag_prb;
+      compare_expired     <= fetch_expired & ~candidate_behind;
+      compare_tag_time    <= candidate_time;
+      compare_tag_prb     <= candidate_prb;
       for (int q = 0; q < 4; q++) begin
         logic [9:0] span;
-        span               = fetch_end[q] - fetch_head[q];
-        compare_equal[q]   <= fetch_time[q] == fetch_tag_time && fetch_head[q] == fetch_tag_prb;
-        compare_earlier[q] <= tag_earlier(fetch_time[q], fetch_head[q], fetch_tag_time, fetch_tag_prb);
-        compare_later[q]   <= tag_earlier(fetch_tag_time, fetch_tag_prb, fetch_time[q], fetch_head[q]);
+        span               = fetch_end[q] - fetch_head[q] - 10'(candidate_behind[q]);
+        compare_equal[q]   <= candidate_behind[q]
+                              || (fetch_time[q] == candidate_time && fetch_head[q] == candidate_prb);
+        compare_earlier[q] <= !candidate_behind[q]
+                              && tag_earlier(fetch_time[q], fetch_head[q], candidate_time, candidate_prb);
+        compare_later[q]   <= !candidate_behind[q]
+                              && tag_earlier(candidate_time, candidate_prb, fetch_time[q], fetch_head[q]);
         compare_span[q]    <= span[9:3] != 7'd0 ? 3'd7 : span[2:0];
       end
       compare_late <= fetch_last_valid
-                      && !tag_earlier(fetch_last_time, fetch_last_prb, fetch_tag_time, fetch_tag_prb);
+                      && !tag_earlier(fetch_last_time, fetch_last_prb, candidate_time, candidate_prb);
+      compare_has_next <= fetch_has_next;
+      compare_next     <= fetch_next;
     end
   end
 
@@ -498,6 +592,18 @@ module ul_match
     // 8 PRBs, whichever comes first, so every PRB that continues it lies inside that section.
     limit_next   = continues ? message_limit[message_slot] : {1'b0, compare_span[reference]} + 4'd1;
     message_last = count_next == limit_next;
+  end
+
+  // chain
+  // A holder whose section ends with this PRB goes on in the section linked after it. Every active port of the
+  // cell must keep a front, since a port without one is looked up again only through select.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      chain_follow[q]      = holders[q] && compare_span[q] == 3'd0;
+      chain_front[q]       = chain_follow[q] ? compare_next[q] : compare_front[q];
+      chain_front_valid[q] = compare_front_valid[q] && (!chain_follow[q] || compare_has_next[q]);
+    end
+    chain_go = CHAIN && issue && chain_front_valid[compare_port] && (cell_active & ~chain_front_valid) == 4'd0;
   end
 
   // act

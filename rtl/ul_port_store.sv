@@ -29,6 +29,9 @@ module ul_port_store
   output logic [15:0][9:0]  entry_head_prb,
   output logic [15:0][9:0]  entry_end_prb,
   output logic [15:0][4:0]  entry_head_page,
+  output logic [15:0]       entry_more,
+  output logic [15:0]       entry_has_next,
+  output logic [15:0][3:0]  entry_next,
   output logic [31:0]       page_expired,
 
   input  logic              consume_valid,
@@ -852,6 +855,14 @@ module ul_port_store
   assign entry_head_prb  = head_prb;
   assign entry_end_prb   = end_prb;
   assign entry_head_page = head_page;
+  assign entry_has_next  = has_next;
+  assign entry_next      = next_entry;
   assign page_expired    = expired;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      entry_more[e] = pending[e] > 8'd1;
+    end
+  end
 
 endmodule
