@@ -58,7 +58,8 @@ def build(lanes, folder, design, models, jobs):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 6])
-    parser.add_argument("--tests", nargs="+", default=["ul_rate", "ul_eaxc_order"])
+    # a test is its name and any further plusargs, as in design.json
+    parser.add_argument("--tests", nargs="+", default=["ul_rate", "ul_eaxc_order", "ul_order +ul_cases=117"])
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "lanes")
     args = parser.parse_args()
@@ -84,13 +85,14 @@ def main():
         print(f"{lanes} lanes: built in {time.time() - started:.0f} s")
         for test in args.tests:
             started = time.time()
-            log = folder / f"{test}.log"
-            run([str(program), f"+test={test}", f"+period_ns={period:g}"], log, ROOT, 300)
+            name, *plusargs = test.split()
+            log = folder / f"{'_'.join([name, *[arg.lstrip('+') for arg in plusargs]])}.log"
+            run([str(program), f"+test={name}", *plusargs, f"+period_ns={period:g}"], log, ROOT, 300)
             lines = log.read_text(errors="replace").splitlines()
             verdict = [line for line in lines if line.startswith("BENCH ")]
             passed = verdict == ["BENCH PASS"] and not any(line.startswith("ERROR") for line in lines)
             for line in lines:
-                if line.startswith(("ERROR", "combiner rate", test)):
+                if line.startswith(("ERROR", "combiner rate", name)):
                     print(f"{lanes} lanes: {line}")
             print(f"{lanes} lanes: {'PASS' if passed else 'FAIL'} {test} in {time.time() - started:.0f} s, see {log}")
             if not passed:
