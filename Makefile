@@ -83,6 +83,23 @@ project-checks:
 	python3 flow/scripts/sram_pin_markers.py $(TOP_DRC_MARKERS) $(BUILD)/thames_fhm/final.def $(SRAM_LEFS) || status=1; \
 	exit $$status
 
+# Proof of the port store's head copy, whose load on a pop with a record behind another entry no legal bench
+# input reaches. FORMAL_RTL points it at another copy of the sources. A proof passes only when sby ends in PASS.
+FORMAL_RTL ?= rtl
+FORMAL_PROOFS := ul_port_store_head
+.PHONY: formal
+formal:
+	status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  rm -rf $(BUILD)/formal/$$proof $(BUILD)/formal/$$proof.log; \
+	  mkdir -p $(BUILD)/formal; \
+	  FORMAL_RTL=$(abspath $(FORMAL_RTL)) sby -f -d $(BUILD)/formal/$$proof formal/$$proof.sby \
+	    > $(BUILD)/formal/$$proof.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/formal/$$proof.log; \
+	  tail -n 1 $(BUILD)/formal/$$proof.log | grep -q 'DONE (PASS, rc=0)' || status=1; \
+	done; \
+	exit $$status
+
 # flow through global placement of the partition
 ci: ru_port-gplace
 
