@@ -83,10 +83,11 @@ project-checks:
 	python3 flow/scripts/sram_pin_markers.py $(TOP_DRC_MARKERS) $(BUILD)/thames_fhm/final.def $(SRAM_LEFS) || status=1; \
 	exit $$status
 
-# Proof of the port store's head copy, whose load on a pop with a record behind another entry no legal bench
-# input reaches. FORMAL_RTL points it at another copy of the sources. A proof passes only when sby ends in PASS.
+# Proofs of the port store's head copy, whose load on a pop with a record behind another entry no legal bench
+# input reaches, and of the combiner's early group decode against the plain selects. FORMAL_RTL points them at
+# another copy of the sources. A proof passes only when sby ends in PASS.
 FORMAL_RTL ?= rtl
-FORMAL_PROOFS := ul_port_store_head
+FORMAL_PROOFS := ul_port_store_head ul_combiner_select
 .PHONY: formal
 formal:
 	status=0; \
