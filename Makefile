@@ -80,6 +80,7 @@ project-checks:
 	python3 flow/scripts/scan_shift.py $(TOP_NETLIST) $(PORT_NETLIST) || status=1; \
 	python3 flow/scripts/reset_xcheck.py || status=1; \
 	python3 flow/scripts/bench_lanes.py --build $(BUILD)/lanes || status=1; \
+	$(MAKE) formal || status=1; \
 	python3 flow/scripts/sram_pin_markers.py $(TOP_DRC_MARKERS) $(BUILD)/thames_fhm/final.def $(SRAM_LEFS) || status=1; \
 	exit $$status
 
