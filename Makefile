@@ -80,7 +80,26 @@ project-checks:
 	python3 flow/scripts/scan_shift.py $(TOP_NETLIST) $(PORT_NETLIST) || status=1; \
 	python3 flow/scripts/reset_xcheck.py || status=1; \
 	python3 flow/scripts/bench_lanes.py --build $(BUILD)/lanes || status=1; \
+	$(MAKE) formal || status=1; \
 	python3 flow/scripts/sram_pin_markers.py $(TOP_DRC_MARKERS) $(BUILD)/thames_fhm/final.def $(SRAM_LEFS) || status=1; \
+	exit $$status
+
+# Proofs of the port store's head copy, whose load on a pop with a record behind another entry no legal bench
+# input reaches, and of the combiner's early group decode against the plain selects. FORMAL_RTL points them at
+# another copy of the sources. A proof passes only when sby ends in PASS.
+FORMAL_RTL ?= rtl
+FORMAL_PROOFS := ul_port_store_head ul_combiner_select
+.PHONY: formal
+formal:
+	status=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  rm -rf $(BUILD)/formal/$$proof $(BUILD)/formal/$$proof.log; \
+	  mkdir -p $(BUILD)/formal; \
+	  FORMAL_RTL=$(abspath $(FORMAL_RTL)) sby -f -d $(BUILD)/formal/$$proof formal/$$proof.sby \
+	    > $(BUILD)/formal/$$proof.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/formal/$$proof.log; \
+	  tail -n 1 $(BUILD)/formal/$$proof.log | grep -q 'DONE (PASS, rc=0)' || status=1; \
+	done; \
 	exit $$status
 
 # flow through global placement of the partition
