@@ -289,13 +289,13 @@ combined for its eAxC is discarded and counted in UL_LATE.
 Each component is decompressed as its signed 9-bit mantissa shifted left by the PRB's exponent. The components of
 the holding ports are summed and saturated to signed 16 bits. The new exponent is the smallest e from 0 to 7 for
 which every sum shifted right arithmetically by e lies in −256 to 255, and each mantissa is the sum shifted so.
-The combiner's lanes take ceil(24 / ``COMBINER_LANES``) cycles per PRB, so at most floor(9.24 / that) cells may have
-uplink enabled. At the delivered 4 lanes the combiner keeps that rate of 6 cycles for one cell's PRBs as for all
-cells together. Each cell's message holds a fill buffer until it is copied to the send buffer, about 19 cycles after
-its last PRB, and with one fill buffer a cell's next message waits for that copy, so messages of 1 to 3 PRBs take
-about 19 cycles each. At 6 and 8 lanes the fill buffers are shared between the cells, but consecutive PRBs of one
-eAxC take 4.25 cycles each, because the matcher decides on an eAxC's next PRB four cycles after selecting the last,
-and a section change costs about two cycles more.
+The combiner's lanes take ceil(24 / ``COMBINER_LANES``) cycles per PRB, for one cell's PRBs as for all cells
+together, so at most floor(9.24 / that) cells may have uplink enabled. At 6 and 8 lanes the matcher keeps that rate
+on consecutive PRBs of one eAxC while every active port of the cell holds a section of it; a PRB that is combined
+without a port, or only once its window has expired, takes about 4 cycles. Each message holds a fill buffer until
+it is copied to the send buffer, about 19 cycles after its last PRB. At 4 lanes there is one fill buffer, so a
+cell's next message waits for that copy and messages of 1 to 3 PRBs take about 19 cycles each. At 6 and 8 lanes the
+fill buffers are shared between the cells, and closed messages are copied in the order in which they closed.
 
 Uplink messages
 ~~~~~~~~~~~~~~~
