@@ -128,3 +128,10 @@ r43,thames_fhm,synth,,,,,,,100560,,mended RTL: uplink input buffer of eight entr
 r43,thames_fhm,place,9.3,0.0,-11.5,,,16863.0,99676,46.7,views with input slew limits (214.0 to 319.9 ps)
 r43,thames_fhm,cts,5.1,0.0,11.2,,,18002.8,107043,49.9,
 r43,thames_fhm,grepair,-51.0,-783.8,10.8,,,18217.1,109004,50.5,no partition input pin over 65% of its limit after one halfway buffer; worst path port store input buffer to lookup grant; detailed route stopped
+r44,ru_port,final,15.1,0.0,6.9,,0,6187.2,22166,100.0,rebuilt from synthesis on a new machine with the files of e39705c; whole sign-off -j4 --record: SIGNOFF PASS (27 checks) with r43's figures
+r44,thames_fhm,synth,,,,,,15182.8,104643,,further port mends: per-message latency stamps (about 640 flops); eAxC generation bits; head copy of each port store's input buffer; combiner group decoded a cycle early
+r44,thames_fhm,place,15.0,0.0,-10.7,,,17396.8,103429,48.2,
+r44,thames_fhm,cts,1.5,0.0,11.7,,,18435.3,110264,51.1,
+r44,thames_fhm,shift,,0.0,14.3,,,18454.5,110593,51.1,shift-mode hold after its repair
+r44,thames_fhm,groute,-38.5,-900.9,-2.9,0,,18454.5,110593,51.1,
+r44,thames_fhm,grepair,-11.7,-53.8,10.2,0,,18603.8,111585,51.5,worst path core reset synchronizer to clock gate enables; one partition input pin buffered halfway then none over 65% of its limit
