@@ -29,6 +29,10 @@
   // idle blocks after a terminate block, or the usual gap when negative
   int uc_gap_blocks = -1;
 
+  // tags queued before the last core reset, and the cycle in which it ended
+  bit uc_before_reset [longint];
+  longint uc_reset_end = -1;
+
   function automatic logic [49:0] uc_tag(input logic [15:0] eaxc, input logic [7:0] frame_id, input logic [3:0] subframe,
                                          input logic [5:0] slot, input logic [5:0] symbol, input int prb);
     return {eaxc, frame_id, subframe, slot, symbol, 10'(prb)};
@@ -406,6 +410,11 @@
       tag[9:0] = 10'(start + k);
       key = longint'(tag);
       uc_prbs++;
+      if (uc_before_reset.exists(key)) begin
+        error($sformatf("du_ul message %0d: %s was queued before the core reset that ended in cycle %0d", message,
+                        uc_tag_text(tag), uc_reset_end));
+        continue;
+      end
       if (!uc_required.exists(key)) begin
         error($sformatf("du_ul message %0d: %s was not expected", message, uc_tag_text(tag)));
         continue;
@@ -503,7 +512,6 @@
 
   // reset, one uplink cell of all four ports, links up
   task automatic uc_start(input int window, input logic [15:0] eaxcs [4]);
-    real up_time;
     uc_on = 1;
     uc_random_state = 32'(seed);
     shadow_reset();
@@ -512,6 +520,12 @@
       apb_reset_pulse(3 * apb_period);
     join
     #200;
+    uc_configure(window, eaxcs);
+  endtask
+
+  // one uplink cell of all four ports, links up
+  task automatic uc_configure(input int window, input logic [15:0] eaxcs [4]);
+    real up_time;
     reg_write_checked(REG_UL_WINDOW, window);
     for (int i = 0; i < 4; i++)
       if (eaxcs[i] != 0)
@@ -1032,9 +1046,100 @@
       error($sformatf("ul_eaxc_order: UL_LATE reads %0d with every tag sent once by each port", late));
   endtask
 
-  localparam string UPLINK_CASES [9] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
-                                         "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
-                                         "ul_input_buffer"};
+  // core reset in mid-uplink
+  // Every port sends a 64-PRB section of eAxC 0x0710 in each trial, and core_rst_n then falls for its minimum
+  // length. In trial 0 du_ul_tready is held low, so that one message waits in the send buffer and the next has
+  // closed behind it. In trial 1 messages are filling. In the later trials entry 0 takes a new ID while they fill,
+  // which closes the open message while its last PRB may still be in the combiner. The write takes effect about 21
+  // cycles after apb_psel rises, so the reset falls 20 to 34 cycles after it, two cycles later each trial. Nothing
+  // queued before a reset may leave du_ul after it, and the next trial's traffic must leave whole with sequence
+  // counts from 0.
+  bit uc_quiet = 0;
+
+  always @(posedge core_clk)
+    if (uc_quiet && du_ul_tvalid)
+      error($sformatf("du_ul_tvalid high in cycle %0d after the core reset that ended in cycle %0d, before any frame was sent",
+                      core_cycle, uc_reset_end));
+
+  task automatic uc_core_reset();
+    logic [15:0] eaxcs [4];
+    int trials;
+    eaxcs = '{16'h0710, 16'h0000, 16'h0000, 16'h0000};
+    trials = 10;
+    uc_start(1100, eaxcs);
+    for (int trial = 0; trial <= trials; trial++) begin
+      int count;
+      count = trial == trials ? 16 : 64;
+      uc_level(4);
+      for (int p = 0; p < 4; p++)
+        uc_section(p, eaxcs[0], 6'(trial), 12'(trial), 0, count);
+      for (int k = 0; k < count; k++) begin
+        uc_expect(uc_tag(eaxcs[0], 8'd3, 4'd0, 6'd0, 6'(trial), k), 4'hF);
+        if (trial < trials)
+          uc_may_drop[longint'(uc_tag(eaxcs[0], 8'd3, 4'd0, 6'd0, 6'(trial), k))] = 1;
+      end
+      uc_flush();
+      uc_quiet = 0;
+      if (trial == trials)
+        break;
+
+      // reset while a message waits for du_ul_tready, or while messages fill
+      if (trial == 0) begin
+        du_ul_tready = 0;
+        while (!du_ul_tvalid)
+          @(negedge core_clk);
+        repeat (200) @(negedge core_clk);
+        core_reset_pulse(64 * core_period);
+      end
+      else begin
+        int messages;
+        messages = uc_messages;
+        while (uc_messages < messages + 2)
+          @(negedge core_clk);
+        if (trial == 1) begin
+          repeat (40) @(negedge core_clk);
+          core_reset_pulse(64 * core_period);
+        end
+        else begin
+          bit slverr;
+          fork
+            reg_write(REG_EAXC, 32'h8000_0711, slverr);
+            begin
+              @(posedge apb_psel);
+              repeat (2 * trial + 16) @(negedge core_clk);
+              core_reset_pulse(64 * core_period);
+            end
+          join
+        end
+      end
+      uc_reset_end = core_cycle;
+
+      // fresh state from the reset on
+      @(negedge core_clk);
+      du_ul_tready = 1;
+      uc_quiet = 1;
+      foreach (uc_required[key])
+        if (key[15:10] == 6'(trial))
+          uc_before_reset[key] = 1;
+      uc_next_sequence.delete();
+      uc_last_tag.delete();
+      uc_messages = 0;
+      uc_message_cycle.delete();
+      uc_message_first.delete();
+      uc_message_count.delete();
+      uc_message_eaxc.delete();
+      shadow_reset();
+      uc_drain();
+      #(200 * core_period);
+      uc_configure(1100, eaxcs);
+    end
+    uc_counter(REG_UL_LATE, 0, "UL_LATE after the last core reset");
+    uc_counter(REG_UL_MISSING, 0, "UL_MISSING after the last core reset");
+  endtask
+
+  localparam string UPLINK_CASES [10] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+                                          "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
+                                          "ul_input_buffer", "ul_core_reset"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -1048,6 +1153,7 @@
       "ul_header_cut": uc_header_cut();
       "ul_eaxc_renew": uc_eaxc_renew();
       "ul_input_buffer": uc_input_buffer();
+      "ul_core_reset": uc_core_reset();
       "ul_rate": uc_rate();
       "ul_eaxc_order": uc_eaxc_order();
       default: error({"unknown test ", name});
@@ -1078,6 +1184,9 @@
     uc_left_ports.delete();
     uc_gap_blocks = -1;
     uc_stalls_on = 0;
+    uc_before_reset.delete();
+    uc_reset_end = -1;
+    uc_quiet = 0;
     uc_steps.delete();
     uc_counter_address.delete();
     uc_counter_value.delete();
