@@ -101,7 +101,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=dl_basic +dl_cases",

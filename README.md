@@ -30,35 +30,39 @@ After run r42c the RTL of both levels was mended at the ports (run r43, runs/r43
 buffer, the window expiry between two sections, an eAxC entry written with a new ID, a message's section, the
 discard count and the fill buffers at the top, the cell mask write, a joining port's lead, the latency saturation
 and du_dl_tready in reset at the downlink, and the receive count of a frame begun inside another in the partition.
-Every mend has a directed bench case that fails on the RTL before it. Run r43 rebuilt the partition and started
-the top from synthesis, and the top's layout of the mended RTL has not reached the detailed route, so every layout
-figure of the top in the table is still run r42c's, of the RTL before the mends.
+Every mend has a directed bench case that fails on the RTL before it. Run r44 (runs/r44_port_mends.rst) mended
+four more at the top: held copies of an eAxC entry's old ID, the order of one eAxC's messages with several fill
+buffers, DL_LATENCY under a queue, and the combiner rate at 6 and 8 lanes. It also shortened in the RTL the two
+paths that stopped run r43's top. Run r44 rebuilt both levels from the committed files on a new machine. The
+partition signed off again with run r43's figures, and the top's layout of the mended RTL LAYOUT_STATE, so every
+layout figure of the top in the table is still run r42c's, of the RTL before the mends.
 
 ## Targets and results
 
 Figures come from run r41, the release run (one `make signoff` from a clean checkout, commit 797a1d4;
-runs/r41_release.rst), unless another run is named. The partition's figures and the bench figures come from run r43,
-the partition rebuilt from synthesis on the mended RTL and signed off at commit e39705c (runs/r43_port_mends.rst). The top's layout figures come from run r42c (run r42's routed
+runs/r41_release.rst), unless another run is named. The partition's figures come from run r43,
+the partition rebuilt from synthesis on the mended RTL and signed off at commit e39705c (runs/r43_port_mends.rst),
+and again with the same figures in run r44. The bench figures come from run r44 (runs/r44_port_mends.rst). The top's layout figures come from run r42c (run r42's routed
 database through the ECO stage of commit 533bf40; runs/r42_rebuild.rst). Earlier runs and their records are in runs/ (runs/runs.csv
 and one record for each run that decided something). Figures that rest on the typical-only SRAM views are
 estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Downlink latency, DU word to transmit FIFO, uncontended | at most 12 cycles | 11 cycles | bench `workload`, r43 partition sign-off and bench runs of the top |
-| DU words accepted per cycle | at least 1.0 | 1.0 | bench `workload`, r43 |
-| Combiner cycles per PRB | at most 6 at the delivered 4 lanes; 4 at 6 lanes, 3 at 8 | 6 at 4 lanes; 4.25 at 6 and at 8 lanes (missed) | bench `ul_burst`, r43; flow/scripts/bench_lanes.py, r43 |
-| Uplink alignment window | at least 1.0 us | 1.05 us from the bench, 1.15 us of bank space | bench `ul_skew_1050`, r43; flow/scripts/ul_window.py, r41 |
+| Downlink latency, DU word to transmit FIFO, uncontended | at most 12 cycles | 11 cycles | bench `workload`, r44 partition sign-off and bench runs of the top |
+| DU words accepted per cycle | at least 1.0 | 1.0 | bench `workload`, r44 |
+| Combiner cycles per PRB | at most 6 at the delivered 4 lanes; 4 at 6 lanes, 3 at 8 | 6 at 4 lanes; 4.00 at 6 lanes, 3.00 at 8 | bench `ul_burst`, r44; flow/scripts/bench_lanes.py, r44 |
+| Uplink alignment window | at least 1.0 us | 1.05 us from the bench, 1.15 us of bank space | bench `ul_skew_1050`, r44; flow/scripts/ul_window.py, r41 |
 | Coverage, lines and branches | at least 90% | partition 97.99% and 97.67%; top 99.12% and 98.82% | r43 partition sign-off; top: r43 CI function check at commit 30f65db |
 | Mutants, all and control | 85% and 70% | partition 96.7% and 85.0%; top 90.0% and 90.0% | r43 partition sign-off; top: r43 CI function check at commit 30f65db |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the mended RTL; release 1.0: SIGNOFF PASS, `--release` 28 checks | r43 (commit e39705c); r41 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the mended RTL; release 1.0: SIGNOFF PASS, `--release` 28 checks | r43 (commit e39705c) and r44; r41 |
 | Partition routed setup and hold, both modes, every corner | at least 0 | +7.6 ps setup, +6.0 ps hold (shift mode at FF) | r43 sign-off |
 | Partition clock pin slew at TT | at most 60 ps | 47.3 ps | r43 sign-off |
 | Partition static IR drop | at most 1% | VDD 0.310%, VSS 0.299% | r43 sign-off |
 | Partition power at SS | (recorded) | 4.004 mW | r43 sign-off |
 | Partition outline and area | 1:2 at 58%; at most 6,430 um2 | 56.70 x 113.40 um (6,429.8 um2); 57.5% at the floorplan | flow/scripts/check_floorplan.tcl (CI), r41 goals and project checks |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, drc open ('tool:' row); release 1.0 (r41): SIGNOFF FAIL | r42c |
-| Top cells | at most 294,000 synthesized | mended RTL: 100,560 synthesized, 99,597 placed; RTL before the mends: 96,477 synthesized, 102,906 after the ECO | r43 flow; r42c sign-off |
+| Top cells | at most 294,000 synthesized | mended RTL (r44): 104,643 synthesized, 103,429 placed, 111,585 after the repair on global routes; RTL before the mends: 96,477 synthesized, 102,906 after the ECO | r44 flow; r42c sign-off |
 | Top die area | at most 74,230 um2 | 289.98 x 255.96 um (74,223 um2) | r42c sign-off |
 | Top routing | no violations, no shorts | 0 router violations, no short (r41: one VDD-VSS short on M7, fixed in 9bb17ba) | r42 and r42c sign-off |
 | Top setup, both modes, every corner | at least 0 | +14.8 ps at SS (func) | r42c sign-off |
@@ -80,16 +84,18 @@ estimates.
 ## Status
 
 Closed: the specification, the reference model and its generated cases, the RTL of both levels (mended at the
-ports in run r43, from commit 24ef04c), the self-checking testbench (12 runs at each level, two of them with the
+ports in runs r43 and r44, from commit 24ef04c), the proofs of `make formal` (the port store's head copy, which the bench cannot reach, and
+the combiner's early decode), the self-checking testbench (12 runs at each level, two of them with the
 directed cases of the mends), the constraints of both modes, and the partition from synthesis through GDS, its
-views and its sign-off (SIGNOFF PASS in run r43 on the mended RTL, as in runs r41 and r39). At the top, run r41 closed four of run r39's five
+views and its sign-off (SIGNOFF PASS in runs r43 and r44 on the mended RTL, as in runs r41 and r39). At the top, run r41 closed four of run r39's five
 sign-off misses, and run r42 closed the VDD-VSS short (commit 9bb17ba) and the flat shift-mode hold (commit
 9d2eeb5, delay cells at the partition entries of flat hold misses). Run r42c's ECO closed the data slew at the
 kit's cell pins (commit 533bf40). `make handoff` has not been run on run r42c, so the table's rows for the M7
 tracks and the hand-off views are release 1.0's.
 
 Changed since run r42c and not yet laid out at the top: the mended RTL; the partition views' slew limit at each
-input pin, which is the limit of the cells behind it less what the partition's own wire adds (214.0 to 319.9 ps);
+input pin, which is the limit of the cells behind it less what the partition's own wire adds (220.1 to 319.9 ps in
+run r44);
 the route stage's repair of the test nets with the level's margin and its buffers in front of partition inputs
 still over that margin (commit cd69059); and the partition's buffer beside any output pin whose net spans more
 than 20 um (commit e7c628d), aimed at `link_up`, which added none in run r43's partition. The flow that makes them
@@ -101,21 +107,21 @@ Open, each in signoff/pending with its figure and cause:
 - the partition's `link_up` figures in its hand-off views, 5.5 to 6.6 ps early against the check's 5 ps (run r41);
 - the data slew at the partitions' input pins, 19 pins over 320 ps in run r42c (flat_timing, which now measures
   it at the cells behind each pin on the flat netlists);
-- the combiner rate at 6 and 8 lanes, 4.25 cycles per PRB against 4 and 3 (bench_lanes); the delivered 4 lanes
-  meet their 6.
 
-Not yet in signoff/pending, since no routed top of the mended RTL exists: run r43's top missed setup by 51.0 ps at
-SS after the repair on the global routes (TNS -783.8 ps), so its detailed route was stopped. The worst paths run from
-the uplink port store's input buffer read pointer through the eight-entry head select and the lookup's port grant
-to `granted_id` (the input buffer mend made that select twice as wide), and from the combiner's group start to its
-lane inputs (-23.6 ps). The lookup request needs a register or a narrower select before the top is laid out again.
+TOP_STATE
 
 Known weaknesses: the bench's input-buffer case reaches the full buffer only through the arrangement of its seed
 (117) at the bench's clock phases, so a change of timing elsewhere can move it off the hazard; it fails on the RTL
 before the mend only when it runs first in its host run. At 6 and 8 lanes the bench's `ul_burst` run finds no
-burst to measure with the mended RTL, which drains the backlog before the run's window opens. DL_LATENCY does not
-measure a message whose word 0 is read after a newer message of the same cell has been admitted, so it can miss a
-latency larger than the one it shows. The four-state reset simulation starts the recovered-clock dividers (which
+burst to measure with the mended RTL, which drains the backlog before the run's window opens. The matcher's chain
+that gives those lanes their rate exists only above 4 lanes, so only bench_lanes.py, not the sign-off bench, its
+coverage or its mutants, exercises it. No legal input reaches the port store's head copy loading a record on a pop,
+so the bench cannot catch a fault there, and `make formal` proves it instead. An EAXC entry's generation is one
+bit, so an entry written A, then B, then C while copies or a message of A are still held takes them for C's.
+A PRB combined with a port missing just before its entry is written with a new ID counts in UL_MISSING even when
+its message is then discarded. The bench's core-reset case in the uplink catches a framer whose fill state
+misses the reset only when a renewal's close is still waiting for its last PRB at the reset, a window of about 16
+cycles that its sweep of reset times hits at the present timing. The four-state reset simulation starts the recovered-clock dividers (which
 have no reset, as they must run through a port reset) from fixed values, and simulates five RTL files as plain
 Verilog written by Yosys because Icarus 13 cannot take their indexed multi-dimensional packed arrays; the scan
 simulation is two-state and checks connections and clocking, not shift timing; surviving mutants are argued in the
@@ -140,7 +146,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ru_port-final`, `make ru_port-views` | the partition through clock trees, routing, ECO and GDS, then its LEF, netlist and one Liberty per corner |
 | `make thames_fhm-final` | the top through its clock trees, the shift stage (shift-mode hold repair in a session of its own), routing, an ECO stage and GDS |
 | `make thames_fhm-cts BLOCK_VIEWS=folder` | a top stage on a saved copy of the partition's views |
-| `make signoff` | every level to GDS, `signoff run` at both levels, `make project-checks` (flat timing with the slew at every partition input pin, clock trees across the hierarchy, Gray buses, SLVT and floorplan, alignment window, scan shift and four-state reset simulations, the combiner rate at 6 and 8 lanes), then `make handoff` |
+| `make signoff` | every level to GDS, `signoff run` at both levels, `make project-checks` (flat timing with the slew at every partition input pin, clock trees across the hierarchy, Gray buses, SLVT and floorplan, alignment window, scan shift and four-state reset simulations, the combiner rate and the uplink cases at 6 and 8 lanes, the proofs of `make formal`), then `make handoff` |
+| `make formal` | SymbiYosys proofs of the uplink port store's head copy and the combiner's early group decode, on the committed RTL (`FORMAL_RTL=folder` for another copy) |
 | `signoff run signoff/LEVEL.toml --release` | the release bars at one level, after `make signoff`: every check, and any open item fails |
 | `make LEVEL-picture PICTURE_STAGE=final` | the layout picture of a stage's database, cells coloured by unit |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and early Liberty of each corner, netlists, parasitics, SDC of each mode), checked against each other and against the netlists (Thames-FHM integration, Views) |
