@@ -34,8 +34,9 @@ Every mend has a directed bench case that fails on the RTL before it. Run r44 (r
 four more at the top: held copies of an eAxC entry's old ID, the order of one eAxC's messages with several fill
 buffers, DL_LATENCY under a queue, and the combiner rate at 6 and 8 lanes. It also shortened in the RTL the two
 paths that stopped run r43's top. Run r44 rebuilt both levels from the committed files on a new machine. The
-partition signed off again with run r43's figures, and the top's layout of the mended RTL LAYOUT_STATE, so every
-layout figure of the top in the table is still run r42c's, of the RTL before the mends.
+partition signed off again with run r43's figures, and the top's layout of the mended RTL reached the repair on
+global routes at -11.7 ps of setup, so every layout figure of the top in the table is still run r42c's, of the RTL
+before the mends.
 
 ## Targets and results
 
@@ -53,8 +54,8 @@ estimates.
 | DU words accepted per cycle | at least 1.0 | 1.0 | bench `workload`, r44 |
 | Combiner cycles per PRB | at most 6 at the delivered 4 lanes; 4 at 6 lanes, 3 at 8 | 6 at 4 lanes; 4.00 at 6 lanes, 3.00 at 8 | bench `ul_burst`, r44; flow/scripts/bench_lanes.py, r44 |
 | Uplink alignment window | at least 1.0 us | 1.05 us from the bench, 1.15 us of bank space | bench `ul_skew_1050`, r44; flow/scripts/ul_window.py, r41 |
-| Coverage, lines and branches | at least 90% | partition 97.99% and 97.67%; top 99.12% and 98.82% | r43 partition sign-off; top: r43 CI function check at commit 30f65db |
-| Mutants, all and control | 85% and 70% | partition 96.7% and 85.0%; top 90.0% and 90.0% | r43 partition sign-off; top: r43 CI function check at commit 30f65db |
+| Coverage, lines and branches | at least 90% | partition 97.99% and 97.67%; top 99.16% and 98.86% | r44 partition sign-off; top: r44 CI function check at commit 6c00129 |
+| Mutants, all and control | 85% and 70% | partition 96.7% and 85.0% (95.0% in the r44 CI check); top 90.0% and 85.0% | r44 partition sign-off; top: r44 CI function check at commit 6c00129 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) on the mended RTL; release 1.0: SIGNOFF PASS, `--release` 28 checks | r43 (commit e39705c) and r44; r41 |
 | Partition routed setup and hold, both modes, every corner | at least 0 | +7.6 ps setup, +6.0 ps hold (shift mode at FF) | r43 sign-off |
 | Partition clock pin slew at TT | at most 60 ps | 47.3 ps | r43 sign-off |
@@ -108,7 +109,15 @@ Open, each in signoff/pending with its figure and cause:
 - the data slew at the partitions' input pins, 19 pins over 320 ps in run r42c (flat_timing, which now measures
   it at the cells behind each pin on the flat netlists);
 
-TOP_STATE
+Not yet in signoff/pending, since no routed top of the mended RTL exists: run r44's top (104,643 cells synthesized)
+reached +15.0 ps of setup after placement, +1.5 ps after the clock trees, and -11.7 ps at SS after the repair on the
+global routes (TNS -53.8 ps, no overflow; run r43: -51.0 ps). Its worst paths now run from the core reset
+synchronizer to clock-gate enables, left to the ECO stage's repair on the routed database. One partition input pin
+was buffered halfway, and then none was over 65% of its slew limit. The detailed route that followed fell from
+81,876 router violations after its first pass to 1,004 after its tenth, at about 20 minutes a pass, and had not
+ended at this commit (runs/r44_port_mends.rst). The ECO, the GDS and the top's sign-off of the mended RTL are
+still to run, and `make signoff` from a clean checkout has not run on this RTL. The ECO stage's scripts find their
+cells and nets by query, so no patch written for run r42c's layout is left to set aside.
 
 Known weaknesses: the bench's input-buffer case reaches the full buffer only through the arrangement of its seed
 (117) at the bench's clock phases, so a change of timing elsewhere can move it off the hazard; it fails on the RTL
