@@ -135,3 +135,4 @@ r44,thames_fhm,cts,1.5,0.0,11.7,,,18435.3,110264,51.1,
 r44,thames_fhm,shift,,0.0,14.3,,,18454.5,110593,51.1,shift-mode hold after its repair
 r44,thames_fhm,groute,-38.5,-900.9,-2.9,0,,18454.5,110593,51.1,
 r44,thames_fhm,grepair,-11.7,-53.8,10.2,0,,18603.8,111585,51.5,worst path core reset synchronizer to clock gate enables; one partition input pin buffered halfway then none over 65% of its limit
+r44,thames_fhm,droute,,,,,354,18603.8,111585,51.5,detailed route resumed from the repaired global routes: 354 violations after pass 19 (4 h 20 min of passes on 12 threads); stopped at the session end; rows 76.1% full and the band north of the SRAMs 95.0% (flow/scripts/density_map.tcl)

@@ -35,8 +35,10 @@ four more at the top: held copies of an eAxC entry's old ID, the order of one eA
 buffers, DL_LATENCY under a queue, and the combiner rate at 6 and 8 lanes. It also shortened in the RTL the two
 paths that stopped run r43's top. Run r44 rebuilt both levels from the committed files on a new machine. The
 partition signed off again with run r43's figures, and the top's layout of the mended RTL reached the repair on
-global routes at -11.7 ps of setup, so every layout figure of the top in the table is still run r42c's, of the RTL
-before the mends.
+global routes at -11.7 ps of setup. Its detailed route still had 354 violations after 19 passes and 4 h 20 min
+(runs/r44_top_route.rst). The mended RTL fills the top's rows to 76% on average and the band north of the SRAM
+columns to 95%, where the clock tree stage adds gate copies and hold buffers, so every layout figure of the top in
+the table is still run r42c's, of the RTL before the mends.
 
 ## Targets and results
 
