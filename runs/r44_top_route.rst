@@ -69,10 +69,23 @@ router writes its report at its end.
 Next layout
 -----------
 
-The route cannot reach 0 violations within one session from the global routes of this placement. The next top
-leaves room for the clock tree stage's cells where they are added. A global placement run with ``-overflow 0.05``
-in place of the default 0.1 (RESULT_PLACEHOLDER). The route stage's ``detailed_route`` can write its markers every
-few passes (``-drc_report_iter_step``), so that the slow workers' places are seen.
+The route cannot reach 0 violations within one session from the global routes of this placement, so the next top
+must leave room where the clock tree stage adds its cells. Two global placement trials were run from run r44's
+floorplan database (10 threads, build folders outside the checkout, judged with density_map.tcl on the placed
+database). Neither emptied the north band:
+
+============================== ================ ================ =============== ==========
+Global placement               GPL target       North band mean  Band's densest  Setup
+============================== ================ ================ =============== ==========
+run r44 (padding 1, overflow   0.92 (adjusted)  83.2%            90%             -107.4 ps
+0.1)
+overflow 0.05                  0.92 (adjusted)  82.9%            90%             -173.7 ps
+no padding                     0.78 (adjusted)  81.2%            86%             -109.8 ps
+============================== ================ ================ =============== ==========
+
+The next step is to make fewer or smaller clock gate copies, or to reserve room for them and for the hold buffers
+at global placement, and to find why 1,031 hold buffers land in the band. The route stage's ``detailed_route``
+can write its markers every few passes (``-drc_report_iter_step``), so that the slow workers' places are seen.
 
 Not run
 -------
