@@ -395,7 +395,10 @@ register written during traffic                       the write takes effect in 
                                                       message start or combine that comes later uses the new value
 eAxC entry written while its frame is classified      a frame whose lookup cycle precedes the write keeps the old entry
 cell mask written inside a message                    applies from the cell's next message start; a port taken out
-                                                      receives the message to its end
+                                                      receives the message to its end, unless the message is still
+                                                      waiting for another cell's message to that port to end, in
+                                                      which case the port receives none of it and the message goes
+                                                      to the cell's other ports
 DU writer and a reader on one bank                    the writer has priority; the reader waits one cycle
 two cells' readers on one bank                        the turn rotates every cycle; the other reader waits
 combiner and a port's writer on one bank              the combiner has priority; the writer's buffer holds the word

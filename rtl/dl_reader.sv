@@ -141,8 +141,9 @@ module dl_reader
       port_set    <= '0;
       joining     <= 1'b0;
     end else begin
-      // an idle reader forgets a port that another reader holds, so the port joins when it returns
-      port_set <= new_message ? cell_active : port_set & port_active & (active ? '1 : ~held_elsewhere);
+      // An idle reader forgets a port that another reader holds, so the port joins when it returns. A message
+      // forgets a port that it has not taken once the port leaves the mask, because it could never take it.
+      port_set <= new_message ? cell_active : port_set & port_active & (active ? hold | cell_mask : ~held_elsewhere);
       if (load_admit) begin
         active <= 1'b1;
       end else if (read_grant && to_idle) begin
