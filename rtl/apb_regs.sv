@@ -28,7 +28,6 @@ module apb_regs #(
   output logic [31:0]       eaxc_valid,
   output logic [31:0][1:0]  eaxc_cell,
   output logic [31:0][15:0] eaxc_id,
-  output logic [31:0]       eaxc_generation,
   output logic              eaxc_renew,
   output logic [4:0]        eaxc_renew_entry,
   output logic [3:0]        port_enable,
@@ -471,19 +470,16 @@ module apb_regs #(
     end
   end
 
-  // An entry written with an ID that it did not hold starts the uplink state kept for it anew. Its generation
-  // flips in the edge that writes the ID, so uplink state tagged with the old generation is told apart exactly.
+  // An entry written with an ID that it did not hold starts the uplink state kept for it anew. The renewal pulse is
+  // high in the first cycle in which the table holds the new ID, when every register still holds only what was
+  // taken from the old table. Each holder of the entry's lookups, copies, PRBs or messages marks them stale in that
+  // cycle and keeps the mark, because a generation count would wrap while du_ul_tready holds them back.
   for (genvar i = 0; i < 32; i++) begin : g_eaxc
     always_ff @(posedge core_clk) begin
       if (core_rst || (eaxc_write && decode_entry == i)) begin
         eaxc_valid[i] <= write_data[31];
         eaxc_cell[i]  <= write_data[17:16];
         eaxc_id[i]    <= write_data[15:0];
-      end
-      if (core_rst) begin
-        eaxc_generation[i] <= 1'b0;
-      end else if (eaxc_write && decode_entry == i && decode_eaxc_renew) begin
-        eaxc_generation[i] <= !eaxc_generation[i];
       end
     end
   end

@@ -108,7 +108,6 @@ module thames_fhm
   logic [DL_TABLE_ENTRIES-1:0]            eaxc_valid;
   logic [DL_TABLE_ENTRIES-1:0][1:0]       eaxc_cell;
   logic [DL_TABLE_ENTRIES-1:0][15:0]      eaxc_id;
-  logic [DL_TABLE_ENTRIES-1:0]            eaxc_generation;
   logic                                   eaxc_renew;
   logic [4:0]                             eaxc_renew_entry;
   logic [PORTS-1:0]                       port_enable;
@@ -238,7 +237,6 @@ module thames_fhm
   logic [1:0]                             issue_reference;
   logic [1:0]                             issue_fill;
   logic [4:0]                             issue_index;
-  logic                                   issue_generation;
   logic [23:0]                            issue_time;
   logic [9:0]                             issue_prb;
   logic                                   issue_first;
@@ -254,7 +252,7 @@ module thames_fhm
   logic [11:0]                            prb_section;
   logic [1:0]                             prb_fill;
   logic [4:0]                             prb_index;
-  logic                                   prb_generation;
+  logic                                   prb_stale;
   logic [23:0]                            prb_time;
   logic [9:0]                             prb_number;
   logic                                   prb_first;
@@ -651,7 +649,6 @@ module thames_fhm
     .cell_ul_enable     (cell_ul_enable),
     .eaxc_valid         (eaxc_valid),
     .eaxc_id            (eaxc_id),
-    .eaxc_generation    (eaxc_generation),
     .eaxc_cell          (eaxc_cell),
     .eaxc_renew         (eaxc_renew),
     .eaxc_renew_entry   (eaxc_renew_entry),
@@ -662,7 +659,6 @@ module thames_fhm
     .issue_reference    (issue_reference),
     .issue_fill         (issue_fill),
     .issue_index        (issue_index),
-    .issue_generation   (issue_generation),
     .issue_time         (issue_time),
     .issue_prb          (issue_prb),
     .issue_first        (issue_first),
@@ -686,7 +682,6 @@ module thames_fhm
     .issue_reference (issue_reference),
     .issue_fill      (issue_fill),
     .issue_index     (issue_index),
-    .issue_generation (issue_generation),
     .issue_time      (issue_time),
     .issue_prb       (issue_prb),
     .issue_first     (issue_first),
@@ -699,11 +694,13 @@ module thames_fhm
     .prb_section     (prb_section),
     .prb_fill        (prb_fill),
     .prb_index       (prb_index),
-    .prb_generation  (prb_generation),
+    .prb_stale       (prb_stale),
     .prb_time        (prb_time),
     .prb_number      (prb_number),
     .prb_first       (prb_first),
-    .prb_last        (prb_last)
+    .prb_last        (prb_last),
+    .eaxc_renew      (eaxc_renew),
+    .eaxc_renew_entry (eaxc_renew_entry)
   );
 
   ul_framer u_ul_framer (
@@ -717,7 +714,7 @@ module thames_fhm
     .prb_section    (prb_section),
     .prb_fill       (prb_fill),
     .prb_index      (prb_index),
-    .prb_generation (prb_generation),
+    .prb_stale      (prb_stale),
     .prb_time       (prb_time),
     .prb_number     (prb_number),
     .prb_first      (prb_first),
@@ -729,7 +726,6 @@ module thames_fhm
     .ul_src_mac     (ul_src_mac),
     .ul_tci         (ul_tci),
     .eaxc_id        (eaxc_id),
-    .eaxc_generation (eaxc_generation),
     .eaxc_renew     (eaxc_renew),
     .eaxc_renew_entry (eaxc_renew_entry),
     .du_ul_tdata    (du_ul_tdata),
@@ -794,7 +790,6 @@ module thames_fhm
     .eaxc_valid         (eaxc_valid),
     .eaxc_cell          (eaxc_cell),
     .eaxc_id            (eaxc_id),
-    .eaxc_generation    (eaxc_generation),
     .eaxc_renew         (eaxc_renew),
     .eaxc_renew_entry   (eaxc_renew_entry),
     .port_enable        (port_enable),

@@ -17,7 +17,6 @@ module ul_align
   input  logic [31:0]       eaxc_valid,
   input  logic [31:0][15:0] eaxc_id,
   input  logic [31:0][1:0]  eaxc_cell,
-  input  logic [31:0]       eaxc_generation,
   input  logic              eaxc_renew,
   input  logic [4:0]        eaxc_renew_entry,
 
@@ -28,7 +27,6 @@ module ul_align
   output logic [1:0]        issue_reference,
   output logic [1:0]        issue_fill,
   output logic [4:0]        issue_index,
-  output logic              issue_generation,
   output logic [23:0]       issue_time,
   output logic [9:0]        issue_prb,
   output logic              issue_first,
@@ -67,7 +65,7 @@ module ul_align
   logic [3:0]       lookup_done;
   logic             lookup_accept;
   logic [4:0]       lookup_index;
-  logic             lookup_generation;
+  logic             lookup_stale;
 
   ul_lookup u_lookup (
     .clk            (clk),
@@ -77,13 +75,14 @@ module ul_align
     .done           (lookup_done),
     .accept         (lookup_accept),
     .index          (lookup_index),
-    .generation     (lookup_generation),
+    .stale          (lookup_stale),
     .ul_enable      (ul_enable),
     .cell_mask      (cell_mask),
     .cell_ul_enable (cell_ul_enable),
     .eaxc_valid     (eaxc_valid),
     .eaxc_id        (eaxc_id),
-    .eaxc_generation (eaxc_generation),
+    .eaxc_renew     (eaxc_renew),
+    .eaxc_renew_entry (eaxc_renew_entry),
     .eaxc_cell      (eaxc_cell)
   );
 
@@ -94,7 +93,7 @@ module ul_align
   logic [3:0][15:0]       entry_avail;
   logic [3:0][15:0]       entry_ended;
   logic [3:0][15:0][4:0]  entry_index;
-  logic [3:0][15:0]       entry_generation;
+  logic [3:0][15:0]       entry_stale;
   logic [3:0][15:0][23:0] entry_time;
   logic [3:0][15:0][9:0]  entry_head_prb;
   logic [3:0][15:0][9:0]  entry_end_prb;
@@ -124,16 +123,18 @@ module ul_align
       .lookup_done     (lookup_done[p]),
       .lookup_accept   (lookup_accept),
       .lookup_index    (lookup_index),
-      .lookup_generation (lookup_generation),
+      .lookup_stale    (lookup_stale),
       .now             (now),
       .window          (window),
+      .eaxc_renew      (eaxc_renew),
+      .eaxc_renew_entry (eaxc_renew_entry),
       .entry_valid     (entry_valid[p]),
       .entry_first     (entry_first[p]),
       .entry_promoting (entry_promoting[p]),
       .entry_avail     (entry_avail[p]),
       .entry_ended     (entry_ended[p]),
       .entry_index     (entry_index[p]),
-      .entry_generation (entry_generation[p]),
+      .entry_stale     (entry_stale[p]),
       .entry_time      (entry_time[p]),
       .entry_head_prb  (entry_head_prb[p]),
       .entry_end_prb   (entry_end_prb[p]),
@@ -163,7 +164,6 @@ module ul_align
     .cell_mask       (cell_mask),
     .cell_ul_enable  (cell_ul_enable),
     .eaxc_cell       (eaxc_cell),
-    .eaxc_generation (eaxc_generation),
     .eaxc_renew      (eaxc_renew),
     .eaxc_renew_entry (eaxc_renew_entry),
     .entry_valid     (entry_valid),
@@ -172,7 +172,7 @@ module ul_align
     .entry_avail     (entry_avail),
     .entry_ended     (entry_ended),
     .entry_index     (entry_index),
-    .entry_generation (entry_generation),
+    .entry_stale     (entry_stale),
     .entry_time      (entry_time),
     .entry_head_prb  (entry_head_prb),
     .entry_end_prb   (entry_end_prb),
@@ -190,7 +190,6 @@ module ul_align
     .issue_reference (issue_reference),
     .issue_fill      (issue_fill),
     .issue_index     (issue_index),
-    .issue_generation (issue_generation),
     .issue_time      (issue_time),
     .issue_prb       (issue_prb),
     .issue_first     (issue_first),

@@ -12,7 +12,6 @@ module ul_combiner
   input  logic [1:0]                        issue_reference,
   input  logic [1:0]                        issue_fill,
   input  logic [4:0]                        issue_index,
-  input  logic                              issue_generation,
   input  logic [23:0]                       issue_time,
   input  logic [9:0]                        issue_prb,
   input  logic                              issue_first,
@@ -26,11 +25,14 @@ module ul_combiner
   output logic [11:0]                       prb_section,
   output logic [1:0]                        prb_fill,
   output logic [4:0]                        prb_index,
-  output logic                              prb_generation,
+  output logic                              prb_stale,
   output logic [23:0]                       prb_time,
   output logic [9:0]                        prb_number,
   output logic                              prb_first,
-  output logic                              prb_last
+  output logic                              prb_last,
+
+  input  logic                              eaxc_renew,
+  input  logic [4:0]                        eaxc_renew_entry
 );
 
   localparam int LANES = COMBINER_LANES;
@@ -301,15 +303,20 @@ module ul_combiner
   assign emit_exponent = done ? done_exponent : out_exponent;
   assign emit_section  = done ? done_section : out_section;
 
-  // descriptors wait here from issue to output
-  logic [3:0][43:0] descriptor;
+  // descriptors wait here from issue to output, with the entry index at bit 36
+  localparam int INDEX_LSB = 36;
+
+  logic [3:0][42:0] descriptor;
+  logic [3:0]       descriptor_stale;
   logic [1:0]       descriptor_write;
   logic [1:0]       descriptor_read;
-  logic [43:0]      head;
+  logic [42:0]      head;
+  logic             head_stale;
   logic             emit_last;
 
-  assign head      = descriptor[descriptor_read];
-  assign emit_last = emit_valid && emit_group == GROUP_WIDTH'(GROUPS - 1);
+  assign head       = descriptor[descriptor_read];
+  assign head_stale = descriptor_stale[descriptor_read] || (eaxc_renew && head[INDEX_LSB +: 5] == eaxc_renew_entry);
+  assign emit_last  = emit_valid && emit_group == GROUP_WIDTH'(GROUPS - 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -325,7 +332,10 @@ module ul_combiner
     end
     for (int i = 0; i < 4; i++) begin
       if (issue_valid && descriptor_write == 2'(i)) begin
-        descriptor[i] <= {issue_fill, issue_index, issue_generation, issue_time, issue_prb, issue_first, issue_last};
+        descriptor[i]       <= {issue_fill, issue_index, issue_time, issue_prb, issue_first, issue_last};
+        descriptor_stale[i] <= eaxc_renew && issue_index == eaxc_renew_entry;
+      end else if (eaxc_renew && descriptor[i][INDEX_LSB +: 5] == eaxc_renew_entry) begin
+        descriptor_stale[i] <= 1'b1;
       end
     end
   end
@@ -340,7 +350,8 @@ module ul_combiner
     prb_group_last <= emit_last;
     prb_exponent   <= emit_exponent;
     prb_section    <= emit_section;
-    {prb_fill, prb_index, prb_generation, prb_time, prb_number, prb_first, prb_last} <= head;
+    {prb_fill, prb_index, prb_time, prb_number, prb_first, prb_last} <= head;
+    prb_stale      <= head_stale;
     for (int lane = 0; lane < LANES; lane++) begin
       prb_mantissa[lane] <= 9'($signed(sums[emit_group][lane]) >>> emit_exponent);
     end

@@ -12,7 +12,7 @@ module ul_framer
   input  logic [11:0]                       prb_section,
   input  logic [1:0]                        prb_fill,
   input  logic [4:0]                        prb_index,
-  input  logic                              prb_generation,
+  input  logic                              prb_stale,
   input  logic [23:0]                       prb_time,
   input  logic [9:0]                        prb_number,
   input  logic                              prb_first,
@@ -26,7 +26,6 @@ module ul_framer
   input  logic [47:0]                       ul_src_mac,
   input  logic [15:0]                       ul_tci,
   input  logic [31:0][15:0]                 eaxc_id,
-  input  logic [31:0]                       eaxc_generation,
   input  logic                              eaxc_renew,
   input  logic [4:0]                        eaxc_renew_entry,
 
@@ -50,7 +49,7 @@ module ul_framer
   logic [FILLS-1:0][PRBS-1:0][UL_PRB_COMPONENTS-1:0][8:0] fill_mantissa;
   logic [FILLS-1:0][PRBS-1:0][3:0]                       fill_exponent;
   logic [FILLS-1:0][4:0]                                 fill_index;
-  logic [FILLS-1:0]                                      fill_generation;
+  logic [FILLS-1:0]                                      fill_dead;
   logic [FILLS-1:0][23:0]                                fill_time;
   logic [FILLS-1:0][9:0]                                 fill_start;
   logic [FILLS-1:0][11:0]                                fill_section;
@@ -112,7 +111,7 @@ module ul_framer
           oldest[f] = 1'b0;
         end
       end
-      fill_stale[f] = fill_generation[f] != eaxc_generation[fill_index[f]];
+      fill_stale[f] = fill_dead[f] || (eaxc_renew && fill_index[f] == eaxc_renew_entry);
     end
     copy      = 1'b0;
     copy_fill = '0;
@@ -124,8 +123,8 @@ module ul_framer
     end
   end
 
-  // A message combined before its entry was written with another ID is dropped at the copy. Its buffer is freed
-  // as after a copy, and the sequence count of the new ID is left alone.
+  // A message combined before its entry was written with another ID is dropped at the copy, also in the cycle of
+  // the renewal itself. Its buffer is freed as after a copy, and the sequence count of the new ID is left alone.
   assign send = copy && (oldest & fill_stale) == '0;
 
   always_ff @(posedge clk) begin
@@ -164,6 +163,9 @@ module ul_framer
     end else begin
       fill_free <= '0;
       for (int f = 0; f < FILLS; f++) begin
+        if (fill_stale[f]) begin
+          fill_dead[f] <= 1'b1;
+        end
         if (close_request[f]) begin
           close_pending[f] <= 1'b1;
           close_target[f]  <= close_count[f];
@@ -173,7 +175,7 @@ module ul_framer
             fill_open[f]       <= 1'b1;
             fill_count[f]      <= '0;
             fill_index[f]      <= prb_index;
-            fill_generation[f] <= prb_generation;
+            fill_dead[f]       <= prb_stale || (eaxc_renew && prb_index == eaxc_renew_entry);
             fill_time[f]       <= prb_time;
             fill_start[f]      <= prb_number;
             fill_section[f]    <= prb_section;

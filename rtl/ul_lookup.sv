@@ -9,14 +9,15 @@ module ul_lookup
   output logic [3:0]        done,
   output logic              accept,
   output logic [4:0]        index,
-  output logic              generation,
+  output logic              stale,
 
   input  logic              ul_enable,
   input  logic [3:0][3:0]   cell_mask,
   input  logic [3:0]        cell_ul_enable,
   input  logic [31:0]       eaxc_valid,
   input  logic [31:0][15:0] eaxc_id,
-  input  logic [31:0]       eaxc_generation,
+  input  logic              eaxc_renew,
+  input  logic [4:0]        eaxc_renew_entry,
   input  logic [31:0][1:0]  eaxc_cell
 );
 
@@ -61,25 +62,21 @@ module ul_lookup
     granted_id   <= request_id[grant_port];
   end
 
-  // table search, with the generation of the entry in the same table state as its ID
+  // table search
   logic       matched;
   logic [1:0] matched_port;
   logic       matched_found;
   logic [4:0] matched_index;
-  logic       matched_generation;
   logic       hit_found;
   logic [4:0] hit_index;
-  logic       hit_generation;
 
   always_comb begin
-    hit_found      = 1'b0;
-    hit_index      = '0;
-    hit_generation = 1'b0;
+    hit_found = 1'b0;
+    hit_index = '0;
     for (int i = 31; i >= 0; i--) begin
       if (eaxc_valid[i] && eaxc_id[i] == granted_id) begin
-        hit_found      = 1'b1;
-        hit_index      = 5'(i);
-        hit_generation = eaxc_generation[i];
+        hit_found = 1'b1;
+        hit_index = 5'(i);
       end
     end
   end
@@ -90,10 +87,9 @@ module ul_lookup
     end else begin
       matched <= granted;
     end
-    matched_port       <= granted_port;
-    matched_found      <= hit_found;
-    matched_index      <= hit_index;
-    matched_generation <= hit_generation;
+    matched_port  <= granted_port;
+    matched_found <= hit_found;
+    matched_index <= hit_index;
   end
 
   // the section needs an uplink cell with a message buffer, holding this port
@@ -118,9 +114,9 @@ module ul_lookup
     end else begin
       done <= matched ? 4'(1) << matched_port : 4'd0;
     end
-    accept     <= cell_ok;
-    index      <= matched_index;
-    generation <= matched_generation;
+    accept <= cell_ok;
+    index  <= matched_index;
+    stale  <= eaxc_renew && matched_index == eaxc_renew_entry;
   end
 
 endmodule

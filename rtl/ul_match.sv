@@ -7,7 +7,6 @@ module ul_match
   input  logic [3:0][3:0]        cell_mask,
   input  logic [3:0]             cell_ul_enable,
   input  logic [31:0][1:0]       eaxc_cell,
-  input  logic [31:0]            eaxc_generation,
   input  logic                   eaxc_renew,
   input  logic [4:0]             eaxc_renew_entry,
 
@@ -17,7 +16,7 @@ module ul_match
   input  logic [3:0][15:0]       entry_avail,
   input  logic [3:0][15:0]       entry_ended,
   input  logic [3:0][15:0][4:0]  entry_index,
-  input  logic [3:0][15:0]       entry_generation,
+  input  logic [3:0][15:0]       entry_stale,
   input  logic [3:0][15:0][23:0] entry_time,
   input  logic [3:0][15:0][9:0]  entry_head_prb,
   input  logic [3:0][15:0][9:0]  entry_end_prb,
@@ -37,7 +36,6 @@ module ul_match
   output logic [1:0]             issue_reference,
   output logic [1:0]             issue_fill,
   output logic [4:0]             issue_index,
-  output logic                   issue_generation,
   output logic [23:0]            issue_time,
   output logic [9:0]             issue_prb,
   output logic                   issue_first,
@@ -134,7 +132,6 @@ module ul_match
   logic [3:0]       fetch_ended;
   logic [3:0]       fetch_expired;
   logic [3:0]       fetch_stale;
-  logic             fetch_generation;
   logic [23:0]      fetch_tag_time;
   logic [9:0]       fetch_tag_prb;
   logic             fetch_last_valid;
@@ -155,7 +152,6 @@ module ul_match
   logic [3:0]      compare_ended;
   logic [3:0]      compare_expired;
   logic [3:0]      compare_stale;
-  logic            compare_generation;
   logic            compare_late;
   logic [23:0]     compare_tag_time;
   logic [9:0]      compare_tag_prb;
@@ -222,7 +218,7 @@ module ul_match
   logic       squash_all;
   logic [3:0] active_last;
 
-  // A renewed entry empties the pipeline, since every candidate in it was judged against the old generation.
+  // A renewed entry empties the pipeline, since its candidates were read before their copies were marked stale.
   assign squash_all = discard_now != 4'd0 || port_active != active_last || eaxc_renew;
 
 
@@ -386,8 +382,7 @@ module ul_match
   logic [3:0]       head_valid;
   logic [3:0]       head_avail;
   logic [3:0]       head_ended;
-  logic [3:0]       head_generation;
-  logic             present_generation;
+  logic [3:0]       head_stale;
   logic [3:0]       head_more;
   logic [3:0]       head_has_next;
   logic [3:0][3:0]  head_next;
@@ -406,7 +401,7 @@ module ul_match
       head_valid[q] = 1'b0;
       head_avail[q] = 1'b0;
       head_ended[q] = 1'b0;
-      head_generation[q] = 1'b0;
+      head_stale[q] = 1'b0;
       for (int e = 0; e < 16; e++) begin
         head_index[q] = head_index[q] | (entry_index[q][e] & {5{look_hit[q][e]}});
         head_time[q]  = head_time[q] | (entry_time[q][e] & {24{look_hit[q][e]}});
@@ -416,16 +411,14 @@ module ul_match
         head_valid[q] = head_valid[q] | (entry_valid[q][e] & entry_first[q][e] & look_hit[q][e]);
         head_avail[q] = head_avail[q] | (entry_avail[q][e] & look_hit[q][e]);
         head_ended[q] = head_ended[q] | (entry_ended[q][e] & look_hit[q][e]);
-        head_generation[q] = head_generation[q] | (entry_generation[q][e] & look_hit[q][e]);
+        head_stale[q] = head_stale[q] | (entry_stale[q][e] & look_hit[q][e]);
       end
       head_check[q] = look_front_valid[q] && (head_valid[q] || head_follow[q]) && head_index[q] == look_index;
     end
     last_hit_valid     = 1'b0;
     last_hit_time      = '0;
     last_hit_prb       = '0;
-    present_generation = 1'b0;
     for (int i = 0; i < 32; i++) begin
-      present_generation = present_generation | (eaxc_generation[i] & look_index_hit[i]);
       last_hit_valid = last_hit_valid | (last_valid[i] & look_index_hit[i]);
       last_hit_time  = last_hit_time | (last_time[i] & {24{look_index_hit[i]}});
       last_hit_prb   = last_hit_prb | (last_prb[i] & {10{look_index_hit[i]}});
@@ -468,8 +461,7 @@ module ul_match
       for (int q = 0; q < 4; q++) begin
         fetch_expired[q] <= page_expired[q][head_page[q]];
       end
-      fetch_stale      <= head_generation ^ {4{present_generation}};
-      fetch_generation <= head_generation[look_port];
+      fetch_stale      <= head_stale;
       fetch_tag_time   <= head_time[look_port];
       fetch_tag_prb    <= head_prb[look_port];
       fetch_last_valid <= last_hit_valid;
@@ -515,7 +507,6 @@ module ul_match
       compare_ended       <= fetch_ended;
       compare_expired     <= fetch_expired & ~candidate_behind;
       compare_stale       <= fetch_stale;
-      compare_generation  <= fetch_generation;
       compare_tag_time    <= candidate_time;
       compare_tag_prb     <= candidate_prb;
       for (int q = 0; q < 4; q++) begin
@@ -576,7 +567,7 @@ module ul_match
     // a cell beyond the last slot is discarded, so its state reads are kept in range
     message_slot = int'(fill_rank) < FILLS ? slot : 2'd0;
 
-    // fronts of the entry's present generation, and those left from before it was renewed
+    // fronts of the entry's present ID, and those left from before it was renewed
     current     = compare_front_valid & ~compare_stale;
     stale       = compare_front_valid & compare_stale;
 
@@ -660,7 +651,7 @@ module ul_match
       ev_missing    <= issue && needed != 4'd0;
 
       // After a renewal the next issue also keeps a PRB's spacing from the last, so that with one fill buffer the
-      // closed message of the old generation has a cycle to close before the next message lands on it.
+      // closed message of the old ID has a cycle to close before the next message lands on it.
       if (issue || eaxc_renew) begin
         slot_wait <= WAIT_WIDTH'(GROUPS - 1);
       end else if (slot_wait != '0) begin
@@ -671,7 +662,6 @@ module ul_match
       issue_reference <= reference;
       issue_fill      <= continues ? message_fill[message_slot] : free_fill;
       issue_index     <= compare_index;
-      issue_generation <= compare_generation;
       issue_time      <= compare_tag_time;
       issue_prb       <= compare_tag_prb;
       issue_first     <= !continues;

@@ -15,10 +15,12 @@ module ul_port_store
   input  logic              lookup_done,
   input  logic              lookup_accept,
   input  logic [4:0]        lookup_index,
-  input  logic              lookup_generation,
+  input  logic              lookup_stale,
 
   input  logic [11:0]       now,
   input  logic [11:0]       window,
+  input  logic              eaxc_renew,
+  input  logic [4:0]        eaxc_renew_entry,
 
   output logic [15:0]       entry_valid,
   output logic [15:0]       entry_first,
@@ -26,7 +28,7 @@ module ul_port_store
   output logic [15:0]       entry_avail,
   output logic [15:0]       entry_ended,
   output logic [15:0][4:0]  entry_index,
-  output logic [15:0]       entry_generation,
+  output logic [15:0]       entry_stale,
   output logic [15:0][23:0] entry_time,
   output logic [15:0][9:0]  entry_head_prb,
   output logic [15:0][9:0]  entry_end_prb,
@@ -226,7 +228,7 @@ module ul_port_store
   logic [15:0]       has_next;
   logic [15:0][3:0]  next_entry;
   logic [15:0][4:0]  index;
-  logic [15:0]       generation;
+  logic [15:0]       stale;
   logic [15:0][23:0] time_tag;
   logic [15:0][9:0]  head_prb;
   logic [15:0][9:0]  end_prb;
@@ -263,7 +265,7 @@ module ul_port_store
   logic       lookup_have;
   logic       lookup_ok;
   logic [4:0] lookup_entry_index;
-  logic       lookup_entry_generation;
+  logic       lookup_entry_stale;
 
   assign lookup_request = active && head_record && !lookup_have;
   assign lookup_id      = head_id;
@@ -552,7 +554,7 @@ module ul_port_store
     for (int e = 0; e < 16; e++) begin
       if (allocate_at[e]) begin
         index[e]       <= lookup_entry_index;
-        generation[e]  <= lookup_entry_generation;
+        stale[e]       <= lookup_entry_stale || (eaxc_renew && lookup_entry_index == eaxc_renew_entry);
         time_tag[e]    <= record_time;
         end_prb[e]     <= record_start + {2'd0, record_count} - 10'd1;
         head_prb[e]    <= record_start;
@@ -560,6 +562,9 @@ module ul_port_store
         head_offset[e] <= '0;
         held[e]        <= 1'b1;
       end else begin
+        if (eaxc_renew && index[e] == eaxc_renew_entry) begin
+          stale[e] <= 1'b1;
+        end
         if (take_prb[e]) begin
           head_prb[e]    <= head_next_prb;
           head_page[e]   <= head_next_page;
@@ -707,10 +712,12 @@ module ul_port_store
       lookup_have <= 1'b0;
     end else begin
       if (lookup_done && head_valid && head_kind == KIND_RECORD && !lookup_have) begin
-        lookup_have             <= 1'b1;
-        lookup_ok               <= lookup_accept;
-        lookup_entry_index      <= lookup_index;
-        lookup_entry_generation <= lookup_generation;
+        lookup_have        <= 1'b1;
+        lookup_ok          <= lookup_accept;
+        lookup_entry_index <= lookup_index;
+        lookup_entry_stale <= lookup_stale || (eaxc_renew && lookup_index == eaxc_renew_entry);
+      end else if (eaxc_renew && lookup_entry_index == eaxc_renew_entry) begin
+        lookup_entry_stale <= 1'b1;
       end
 
       if (do_allocate) begin
@@ -881,7 +888,7 @@ module ul_port_store
   assign entry_avail      = avail;
   assign entry_ended      = ended;
   assign entry_index      = index;
-  assign entry_generation = generation;
+  assign entry_stale      = stale;
   assign entry_time       = time_tag;
   assign entry_head_prb   = head_prb;
   assign entry_end_prb    = end_prb;
