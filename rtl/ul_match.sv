@@ -158,6 +158,7 @@ module ul_match
 
   // chained candidate, the next PRB of the tag just issued
   logic            look_chain;
+  logic            look_chain_head;
   logic [3:0]      look_follow;
   logic [23:0]     look_chain_time;
   logic [9:0]      look_chain_prb;
@@ -171,6 +172,7 @@ module ul_match
   logic [3:0]      compare_has_next;
   logic [3:0][3:0] compare_next;
   logic            chain_go;
+  logic            chain_head;
   logic [3:0]      chain_follow;
   logic [3:0]      chain_front_valid;
   logic [3:0][3:0] chain_front;
@@ -353,6 +355,7 @@ module ul_match
 
       // chained candidate in place of the selected one
       look_chain      <= chain_go;
+      look_chain_head <= chain_head;
       look_follow     <= '0;
       look_chain_time <= compare_tag_time;
       look_chain_prb  <= compare_tag_prb + 10'd1;
@@ -468,7 +471,7 @@ module ul_match
       fetch_last_time  <= last_hit_time;
       fetch_last_prb   <= last_hit_prb;
 
-      fetch_chain      <= look_chain;
+      fetch_chain      <= look_chain && !look_chain_head;
       fetch_chain_time <= look_chain_time;
       fetch_chain_prb  <= look_chain_prb;
       fetch_more       <= head_more;
@@ -618,13 +621,17 @@ module ul_match
   // chain
   // A holder whose section ends with this PRB goes on in the section linked after it. Every active port of the
   // cell must keep a front, since a port without one is looked up again only through select.
+  // When every holder's section ends here, the next tag need not be this one's PRB plus one, since the next
+  // sections may start another symbol. The candidate is then the head of the candidate port's next section, read
+  // like a selected one, and no holder's head is one PRB behind.
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       chain_follow[q]      = holders[q] && compare_span[q] == 3'd0;
       chain_front[q]       = chain_follow[q] ? compare_next[q] : compare_front[q];
       chain_front_valid[q] = compare_front_valid[q] && (!chain_follow[q] || compare_has_next[q]);
     end
-    chain_go = CHAIN && issue && chain_front_valid[compare_port] && (cell_active & ~chain_front_valid) == 4'd0;
+    chain_go   = CHAIN && issue && chain_front_valid[compare_port] && (cell_active & ~chain_front_valid) == 4'd0;
+    chain_head = (holders & ~chain_follow) == 4'd0;
   end
 
   // act
