@@ -47,3 +47,7 @@ detailed_placement
 # raised, the router reached 0 violations in its 43rd pass, the passes after the sixth taking about 30 minutes in
 # all beside other runs, so it now runs to its own end.
 set route_end_iterations 64
+
+# The router writes its markers only at its end, and run r44's late passes took 12 to 29 minutes each on one or
+# two workers whose places were never seen. The markers are written after every pass.
+set_debug_level DRT report 1

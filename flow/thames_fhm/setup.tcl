@@ -15,6 +15,49 @@ set place_density 0.62
 set max_routing_layer M7
 set pin_layers {M4 M5}
 
+# Global placement spreads the padded cells to one density everywhere, and a register is padded less for its
+# size than a small gate, so a band of registers ends the fullest. The clock tree stage then adds its gate copies
+# and hold buffers beside the registers. In run r44 the band between the SRAM columns and the north edge, where
+# the framer's message buffers lie, held 82.7% of its rows after placement and 95.0% on the global routes, and the
+# detailed route had not converged after 19 passes. That band, over the DU pins' span, is held to a share of the
+# placement density, as a partial blockage that exists only during global placement.
+set place_reserve_share 0.85
+
+# The band's blockage is made and removed around the one global placement, since the legalizer and the router
+# are not to see it.
+proc north_band_blockage {} {
+  set block [ord::get_db_block]
+  set top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::macros} {
+      set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match du_* [$bterm getName]]} {
+      lappend xs [[$bterm getBBox] xMin] [[$bterm getBBox] xMax]
+    }
+  }
+  if {$top == 0 || $xs eq {}} {
+    error "gplace: no SRAM or no DU pin found for the north band"
+  }
+  set box [list [tcl::mathfunc::min {*}$xs] $top [tcl::mathfunc::max {*}$xs] [[$block getCoreArea] yMax]]
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setMaxDensity [expr {100.0 * $::place_reserve_share}]
+  puts [format "gplace: band %.1f %.1f %.1f %.1f um held to %.0f%% of the placement density" \
+    {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {100.0 * $::place_reserve_share}]]
+  return $blockage
+}
+if {[info commands global_placement] ne {}} {
+  rename global_placement global_placement_everywhere
+  proc global_placement {args} {
+    set blockage [north_band_blockage]
+    global_placement_everywhere {*}$args
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # power grid: layer, width, spacing, pitch, offset. M8 covers the partition's M6 straps, and over a
 # partition placed 5.4 um above the core's edge the two meet through M7 straps of the partition's own grid (the
 # top's floorplan). The top's own M5 straps join M8 directly, which keeps M6 and M7 free for signals outside the
