@@ -652,10 +652,112 @@
                       low[1], high[1]));
   endtask
 
+  // a port taken back out of a cell before it joined
+  // Port 1 moves from cell 0 to cell 1 while cell 0's frame to it goes on, so cell 1's next message waits for port
+  // 1, which then leaves cell 1 again before that frame has ended. Port 1 may or may not receive the message that it
+  // left, since it never joined it. Cell 1's frames must reach port 2, every port must go on taking frames, and a
+  // frame that needs the whole pool must then find every page free.
+  localparam int LEAVE_BOUND_NS = 5000;
+  localparam int POOL_FRAME = 16384;
+
+  task automatic mask_leave_case();
+    int first;
+    int frames [2];
+    int first_ids [$];
+    int cell1_ids [$];
+    int later_ids [$];
+    int pool_ids [$];
+    int pool_frame;
+    int left_id;
+    int arrived;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    bit seen;
+    case_power_on(4'hF, 32'h1);
+    case_cells(32'h3, 32'h4);
+    watch_lane(1, "port 1 moved out of busy cell 0 and back out of cell 1");
+    watch_lane(2, "port 1 moved out of busy cell 0 and back out of cell 1");
+    first = case_dl_frame(CASE_EAXC_A, 1500, 8'h50);
+    first_ids.push_back(case_expect(first, 0, 1));
+    first_ids.push_back(case_expect(first, 1, 1));
+    du_queue.push_back(first);
+
+    // port 1 into cell 1 inside cell 0's frame, and cell 1's message then waits for it
+    wait_lane_start(1, 3000.0, seen);
+    if (!seen)
+      error("no start block on lane 1 for the frame of cell 0");
+    #($urandom % 30);
+    reg_write_checked(REG_CELL_MASK, 32'h1);
+    reg_write_checked(16'(REG_CELL_MASK + 4), 32'h6);
+    frames[0] = case_dl_frame(CASE_EAXC_B, 100 + $urandom % 301, 8'h51);
+    left_id = case_expect(frames[0], 1, 0);
+    cell1_ids.push_back(case_expect(frames[0], 2, 1));
+    du_queue.push_back(frames[0]);
+    wait (du_queue.size() == 0 && !du_busy);
+
+    // port 1 out of cell 1 again while cell 0's frame to it goes on
+    repeat (10 + $urandom % 31) @(posedge core_clk);
+    reg_write_checked(16'(REG_CELL_MASK + 4), 32'h4);
+    if (exp_done[first_ids[1]] || !dec_in_frame[1])
+      error("port 1 had left cell 0's frame when it was taken out of cell 1, so the case is not reached");
+    frames[1] = case_dl_frame(CASE_EAXC_B, 100 + $urandom % 301, 8'h52);
+    cell1_ids.push_back(case_expect(frames[1], 2, 1));
+    du_queue.push_back(frames[1]);
+    case_wait_done(cell1_ids, LEAVE_BOUND_NS);
+    arrived = 0;
+    foreach (cell1_ids[k])
+      arrived += exp_done[cell1_ids[k]];
+    if (arrived < 2)
+      error($sformatf("port 1 taken back out of cell 1 before it joined: %0d of cell 1's 2 frames reached port 2 within %0d ns",
+                      arrived, LEAVE_BOUND_NS));
+    case_wait_done(first_ids, 3000.0);
+    if (!exp_done[first_ids[1]])
+      error("port 1 taken out of cell 0 inside its message: the message did not arrive whole on port 1");
+
+    // every port takes frames again, two cells of two ports
+    reg_write_checked(16'(REG_CELL_MASK + 4), 32'hC);
+    reg_write_checked(REG_CELL_MASK, 32'h3);
+    for (int c = 0; c < 2; c++) begin
+      int f;
+      f = case_dl_frame(c == 0 ? CASE_EAXC_A : CASE_EAXC_B, 300, 8'(8'h53 + c));
+      for (int p = 2 * c; p < 2 * c + 2; p++)
+        later_ids.push_back(case_expect(f, p, 1));
+      du_queue.push_back(f);
+    end
+    case_wait_done(later_ids, 3000.0);
+    foreach (later_ids[k])
+      if (!exp_done[later_ids[k]])
+        error($sformatf("after port 1 was taken back out of cell 1: port %0d stalled, its frame of cell %0d did not arrive within 3000 ns",
+                        k, k / 2));
+
+    // the whole pool for one frame of cell 0
+    case_read(REG_DL_DROP_FULL, drops_before);
+    pool_frame = case_dl_frame(CASE_EAXC_A, POOL_FRAME, 8'h55);
+    pool_ids.push_back(case_expect(pool_frame, 0, 1));
+    pool_ids.push_back(case_expect(pool_frame, 1, 1));
+    du_queue.push_back(pool_frame);
+    wait (du_queue.size() == 0 && !du_busy);
+    #50;
+    case_read(REG_DL_DROP_FULL, drops_after);
+    if (drops_after != drops_before) begin
+      error($sformatf("a %0d-byte frame, which needs all 64 pages, was dropped for lack of pages (DL_DROP_FULL rose by %0d), so pages of earlier frames never came back",
+                      POOL_FRAME, drops_after - drops_before));
+      for (int k = 0; k < 2; k++)
+        exp_may[pool_ids[k]] = 1;
+    end
+    else
+      case_wait_done(pool_ids, 8000.0);
+    watch_lane(1, "");
+    watch_lane(2, "");
+    $display("port 1 taken back out of cell 1: %0d of 2 frames of cell 1 on port 2, port 1 %0s the frame it left",
+             arrived, exp_done[left_id] ? "received" : "did not receive");
+  endtask
+
   task automatic downlink_case(input string name);
     string names [$];
     if (name == "dl_cases")
-      names = '{"dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue"};
+      names = '{"dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue",
+               "dl_mask_leave"};
     else
       names.push_back(name);
     foreach (names[k]) begin
@@ -669,6 +771,7 @@
         "dl_reset_ready": reset_ready_case();
         "rx_start_cut": rx_start_cut_case();
         "dl_latency_queue": latency_queue_case();
+        "dl_mask_leave": mask_leave_case();
         "dl_latency_wrap": begin
           // every cell has its own reader and stamp
           for (int c = 0; c < 4; c++)

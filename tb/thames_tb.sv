@@ -7,7 +7,8 @@ module thames_tb;
   localparam int ULX_DEPTH = 65536;
   localparam int APB_DEPTH = 1024;
   localparam int CNT_DEPTH = 512;
-  localparam int MAX_FRAME = 16384;
+  // a DU frame that fills the whole pool, and its FCS
+  localparam int MAX_FRAME = 16388;
   localparam int DU_MAX = 65536;
   localparam int EXP_MAX = 65536;
   localparam int EXPB_MAX = 4 * DLX_DEPTH;
@@ -3110,7 +3111,8 @@ module thames_tb;
         check_model = 0;
         start_file = 0;
       end
-      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue":
+      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue",
+      "dl_mask_leave":
       begin
         downlink_case(test_name);
         finish_run();
