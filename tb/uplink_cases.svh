@@ -29,6 +29,9 @@
   // idle blocks after a terminate block, or the usual gap when negative
   int uc_gap_blocks = -1;
 
+  // earlier IDs of a renewed entry, keyed by the new ID
+  int uc_old_id [int];
+
   // tags queued before the last core reset, and the cycle in which it ended
   bit uc_before_reset [longint];
   longint uc_reset_end = -1;
@@ -326,6 +329,14 @@
     end
   end
 
+  function automatic logic [219:0] uc_message_prb(input int k);
+    logic [219:0] prb;
+    prb[219:216] = uc_byte(36 + 28 * k)[3:0];
+    for (int i = 0; i < 27; i++)
+      prb[215 - 8 * i -: 8] = uc_byte(36 + 28 * k + 1 + i);
+    return prb;
+  endfunction
+
   function automatic void uc_message();
     int length;
     int eaxc;
@@ -371,6 +382,27 @@
     tag[9:0] = 10'(start);
     first_tag = tag;
 
+    // no prb of an entry's earlier ID leaves under a later one
+    if (uc_old_id.exists(eaxc)) begin
+      for (int k = 0; k < count; k++) begin
+        logic [49:0] old_tag;
+        logic [3:0] senders;
+        bit carried;
+        old_tag = {16'(uc_old_id[eaxc]), first_tag[33:10], 10'(start + k)};
+        for (int p = 0; p < 4; p++)
+          senders[p] = uc_copy.exists(source_key(p, old_tag));
+        carried = 0;
+        for (int set = 1; set < 16; set++)
+          if ((4'(set) & ~senders) == 0 && uc_message_prb(k) == uc_sum(old_tag, 4'(set)))
+            carried = 1;
+        if (carried) begin
+          error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) carries the sums of eAxC 0x%04h, which the entry held before",
+                          message, uc_tag_text(first_tag), count, uc_byte(24), uc_old_id[eaxc]));
+          break;
+        end
+      end
+    end
+
     // the messages of one eAxC leave in tag order
     if (uc_last_tag.exists(eaxc) && !tag_later(first_tag, uc_last_tag[eaxc]))
       error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) leaves after a message that ended at PRB %0d of symbol %0d frame %0d",
@@ -401,12 +433,8 @@
 
     for (int k = 0; k < count; k++) begin
       logic [219:0] prb;
-      int base;
       longint key;
-      base = 36 + 28 * k;
-      prb[219:216] = uc_byte(base)[3:0];
-      for (int i = 0; i < 27; i++)
-        prb[215 - 8 * i -: 8] = uc_byte(base + 1 + i);
+      prb = uc_message_prb(k);
       tag[9:0] = 10'(start + k);
       key = longint'(tag);
       uc_prbs++;
@@ -1137,9 +1165,47 @@
     uc_counter(REG_UL_MISSING, 0, "UL_MISSING after the last core reset");
   endtask
 
-  localparam string UPLINK_CASES [10] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+  // entry written twice while its first ID's messages wait
+  // With du_ul_tready low every port sends symbols 1 to 3 of 0x0A00, two PRBs each. Entry 0 then takes 0x0B00 and
+  // soon after 0x0C00, and du_ul_tready rises before the ports send the same symbols of 0x0C00. Symbol 1 of 0x0A00
+  // waits in the send buffer by then and leaves as 0x0A00 with count 0. Its other symbols are discarded, so no
+  // message of 0x0C00 carries their sums, and 0x0C00's messages count from 0 with each PRB leaving once.
+  task automatic uc_eaxc_twice();
+    logic [15:0] eaxcs [4];
+    eaxcs = '{16'h0A00, 16'h0000, 16'h0000, 16'h0000};
+    uc_start(2000, eaxcs);
+    @(negedge core_clk);
+    du_ul_tready = 0;
+    uc_level(4);
+    for (int s = 1; s <= 3; s++)
+      for (int p = 0; p < 4; p++)
+        uc_section(p, 16'h0A00, 6'(s), 12'(20 + s), 0, 2);
+    uc_expect_range(16'h0A00, 6'd1, 0, 1, 4'hF);
+    uc_drain();
+    repeat (300) @(negedge core_clk);
+
+    reg_write_checked(REG_EAXC, 32'h8000_0B00);
+    repeat (uc_random(241)) @(negedge core_clk);
+    reg_write_checked(REG_EAXC, 32'h8000_0C00);
+    uc_old_id['h0B00] = 'h0A00;
+    uc_old_id['h0C00] = 'h0A00;
+
+    // the new ID's symbols reach the ports once du_ul_tready has risen
+    uc_level(100);
+    for (int s = 1; s <= 3; s++) begin
+      for (int p = 0; p < 4; p++)
+        uc_section(p, 16'h0C00, 6'(s), 12'(30 + s), 0, 2);
+      uc_expect_range(16'h0C00, 6'(s), 0, 1, 4'hF);
+    end
+    repeat (200) @(negedge core_clk);
+    du_ul_tready = 1;
+    uc_counter(REG_UL_LATE, 0, "UL_LATE after an entry was written twice");
+    uc_counter(REG_UL_MISSING, 0, "UL_MISSING with every port sending every tag");
+  endtask
+
+  localparam string UPLINK_CASES [11] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
                                           "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
-                                          "ul_input_buffer", "ul_core_reset"};
+                                          "ul_input_buffer", "ul_core_reset", "ul_eaxc_twice"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -1156,6 +1222,7 @@
       "ul_core_reset": uc_core_reset();
       "ul_rate": uc_rate();
       "ul_eaxc_order": uc_eaxc_order();
+      "ul_eaxc_twice": uc_eaxc_twice();
       default: error({"unknown test ", name});
     endcase
     if (name != "ul_rate" && name != "ul_eaxc_order")
@@ -1186,6 +1253,7 @@
     uc_stalls_on = 0;
     uc_before_reset.delete();
     uc_reset_end = -1;
+    uc_old_id.delete();
     uc_quiet = 0;
     uc_steps.delete();
     uc_counter_address.delete();
