@@ -3083,8 +3083,8 @@ module thames_tb;
     case (test_name)
       "workload", "dl_basic", "dl_pool", "ul_skew", "ul_skew_1050", "ul_order", "ul_two_cells": ;
       "ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut", "ul_reset_discard", "ul_lane4",
-      "ul_header_cut", "ul_eaxc_renew", "ul_input_buffer", "ul_core_reset", "ul_rate", "ul_eaxc_order", "ul_eaxc_twice":
-      begin
+      "ul_header_cut", "ul_eaxc_renew", "ul_input_buffer", "ul_core_reset", "ul_rate", "ul_eaxc_order", "ul_eaxc_twice",
+      "ul_rate_symbols": begin
         uplink_case(test_name);
         finish_run();
       end

@@ -1203,6 +1203,89 @@
     uc_counter(REG_UL_MISSING, 0, "UL_MISSING with every port sending every tag");
   endtask
 
+  // combiner rate across symbols
+  // Every port sends twelve 8-PRB sections of one eAxC, one symbol each, while du_ul_tready is low. It rises 300
+  // cycles after the last section is received, so that every tag is held when the combiner starts again. Then three
+  // ports send twelve such sections of a second eAxC and the fourth a later section, so that the fourth is missing
+  // for all 96 tags at once.
+  task automatic uc_rate_symbols();
+    logic [15:0] eaxcs [4];
+    int limit;
+    int second;
+    eaxcs = '{16'h0F20, 16'h0F30, 16'h0000, 16'h0000};
+    limit = (24 + thames_pkg::COMBINER_LANES - 1) / thames_pkg::COMBINER_LANES;
+    uc_start(UL_WINDOW_LIMIT, eaxcs);
+    @(negedge core_clk);
+    du_ul_tready = 0;
+    uc_level(4);
+    for (int s = 0; s < 12; s++) begin
+      for (int p = 0; p < 4; p++)
+        uc_section(p, eaxcs[0], 6'(s), 12'(s), 0, 8);
+      uc_expect_range(eaxcs[0], 6'(s), 0, 7, 4'hF);
+    end
+    uc_drain();
+    repeat (300) @(negedge core_clk);
+    du_ul_tready = 1;
+    uc_wait_quiet(300.0, 3000.0);
+    uc_rate_figure("four ports after a du_ul stall", 0, limit);
+
+    second = uc_messages;
+    uc_level(4);
+    for (int s = 0; s < 12; s++) begin
+      for (int p = 0; p < 3; p++)
+        uc_section(p, eaxcs[1], 6'(s), 12'(s), 0, 8);
+      uc_expect_range(eaxcs[1], 6'(s), 0, 7, 4'b0111);
+    end
+    uc_level(4);
+    uc_section(3, eaxcs[1], 6'd12, 12'd12, 0, 8);
+    uc_drain();
+    uc_wait_quiet(300.0, 3000.0);
+    uc_rate_figure("three ports and a later section", second, limit);
+    for (int p = 0; p < 3; p++)
+      uc_section(p, eaxcs[1], 6'd12, 12'd12, 0, 8);
+    uc_expect_range(eaxcs[1], 6'd12, 0, 7, 4'hF);
+    uc_counter(REG_UL_MISSING, 96, "UL_MISSING for 96 PRBs without port 3");
+    uc_finish();
+  endtask
+
+  // Cycles per PRB over twelve 8-PRB messages from the given one on. Messages that follow each other back to back
+  // on du_ul were combined before they could leave, so the figure starts at the first that leaves later than that.
+  // After the du_ul stall at 8 lanes only the last few intervals are at the combiner's pace, so two are enough.
+  function automatic void uc_rate_figure(input string what, input int first, input int limit);
+    int start;
+    int prbs;
+    real per_prb;
+    if (uc_message_cycle.size() < first + 12) begin
+      error($sformatf("combiner rate, %s: %0d messages, expected 12", what, uc_message_cycle.size() - first));
+      return;
+    end
+    if (verbose)
+      for (int i = first + 1; i < first + 12; i++)
+        $display("combiner rate, %s: message %0d of %0d PRBs %0d cycles after the one before", what, i - first,
+                 uc_message_count[i], uc_message_cycle[i] - uc_message_cycle[i - 1]);
+    start = -1;
+    for (int i = first + 1; i < first + 12 && start < 0; i++) begin
+      int beats;
+      beats = (36 + 28 * uc_message_count[i - 1] + 15) / 16;
+      if (uc_message_cycle[i] - uc_message_cycle[i - 1] > longint'(beats + 3))
+        start = i;
+    end
+    prbs = 0;
+    if (start >= 0)
+      for (int i = start; i < first + 11; i++)
+        prbs += uc_message_count[i];
+    if (prbs < 16) begin
+      error($sformatf("combiner rate, %s: %0d PRBs left at the combiner's pace, too few to measure", what, prbs));
+      return;
+    end
+    per_prb = real'(uc_message_cycle[first + 11] - uc_message_cycle[start]) / real'(prbs);
+    $display("combiner rate, %s: %0d lanes, %0.2f cycles per PRB over %0d PRBs, limit %0d", what,
+             thames_pkg::COMBINER_LANES, per_prb, prbs, limit);
+    if (per_prb > real'(limit) + 0.001)
+      error($sformatf("combiner rate, %s: %0.2f cycles per PRB with %0d lanes, limit %0d", what, per_prb,
+                      thames_pkg::COMBINER_LANES, limit));
+  endfunction
+
   localparam string UPLINK_CASES [11] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
                                           "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
                                           "ul_input_buffer", "ul_core_reset", "ul_eaxc_twice"};
@@ -1223,9 +1306,10 @@
       "ul_rate": uc_rate();
       "ul_eaxc_order": uc_eaxc_order();
       "ul_eaxc_twice": uc_eaxc_twice();
+      "ul_rate_symbols": uc_rate_symbols();
       default: error({"unknown test ", name});
     endcase
-    if (name != "ul_rate" && name != "ul_eaxc_order")
+    if (name != "ul_rate" && name != "ul_eaxc_order" && name != "ul_rate_symbols")
       uc_finish();
   endtask
 

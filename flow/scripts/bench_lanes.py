@@ -59,7 +59,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 6])
     # a test is its name and any further plusargs, as in design.json
-    parser.add_argument("--tests", nargs="+", default=["ul_rate", "ul_eaxc_order", "ul_order +ul_cases=117"])
+    parser.add_argument("--tests", nargs="+", default=["ul_rate", "ul_rate_symbols", "ul_eaxc_order",
+                                                          "ul_order +ul_cases=117"])
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "lanes")
     args = parser.parse_args()
