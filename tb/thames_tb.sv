@@ -7,7 +7,8 @@ module thames_tb;
   localparam int ULX_DEPTH = 65536;
   localparam int APB_DEPTH = 1024;
   localparam int CNT_DEPTH = 512;
-  localparam int MAX_FRAME = 16384;
+  // a DU frame that fills the whole pool, and its FCS
+  localparam int MAX_FRAME = 16388;
   localparam int DU_MAX = 65536;
   localparam int EXP_MAX = 65536;
   localparam int EXPB_MAX = 4 * DLX_DEPTH;
@@ -3082,7 +3083,8 @@ module thames_tb;
     case (test_name)
       "workload", "dl_basic", "dl_pool", "ul_skew", "ul_skew_1050", "ul_order", "ul_two_cells": ;
       "ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut", "ul_reset_discard", "ul_lane4",
-      "ul_header_cut", "ul_eaxc_renew", "ul_input_buffer", "ul_core_reset", "ul_rate", "ul_eaxc_order": begin
+      "ul_header_cut", "ul_eaxc_renew", "ul_input_buffer", "ul_core_reset", "ul_rate", "ul_eaxc_order", "ul_eaxc_twice",
+      "ul_rate_symbols": begin
         uplink_case(test_name);
         finish_run();
       end
@@ -3110,7 +3112,8 @@ module thames_tb;
         check_model = 0;
         start_file = 0;
       end
-      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue":
+      "dl_cases", "dl_mask_move", "dl_join", "dl_reset_ready", "rx_start_cut", "dl_latency_wrap", "dl_latency_queue",
+      "dl_mask_leave":
       begin
         downlink_case(test_name);
         finish_run();

@@ -29,6 +29,9 @@
   // idle blocks after a terminate block, or the usual gap when negative
   int uc_gap_blocks = -1;
 
+  // earlier IDs of a renewed entry, keyed by the new ID
+  int uc_old_id [int];
+
   // tags queued before the last core reset, and the cycle in which it ended
   bit uc_before_reset [longint];
   longint uc_reset_end = -1;
@@ -326,6 +329,14 @@
     end
   end
 
+  function automatic logic [219:0] uc_message_prb(input int k);
+    logic [219:0] prb;
+    prb[219:216] = uc_byte(36 + 28 * k)[3:0];
+    for (int i = 0; i < 27; i++)
+      prb[215 - 8 * i -: 8] = uc_byte(36 + 28 * k + 1 + i);
+    return prb;
+  endfunction
+
   function automatic void uc_message();
     int length;
     int eaxc;
@@ -371,6 +382,27 @@
     tag[9:0] = 10'(start);
     first_tag = tag;
 
+    // no prb of an entry's earlier ID leaves under a later one
+    if (uc_old_id.exists(eaxc)) begin
+      for (int k = 0; k < count; k++) begin
+        logic [49:0] old_tag;
+        logic [3:0] senders;
+        bit carried;
+        old_tag = {16'(uc_old_id[eaxc]), first_tag[33:10], 10'(start + k)};
+        for (int p = 0; p < 4; p++)
+          senders[p] = uc_copy.exists(source_key(p, old_tag));
+        carried = 0;
+        for (int set = 1; set < 16; set++)
+          if ((4'(set) & ~senders) == 0 && uc_message_prb(k) == uc_sum(old_tag, 4'(set)))
+            carried = 1;
+        if (carried) begin
+          error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) carries the sums of eAxC 0x%04h, which the entry held before",
+                          message, uc_tag_text(first_tag), count, uc_byte(24), uc_old_id[eaxc]));
+          break;
+        end
+      end
+    end
+
     // the messages of one eAxC leave in tag order
     if (uc_last_tag.exists(eaxc) && !tag_later(first_tag, uc_last_tag[eaxc]))
       error($sformatf("du_ul message %0d (%s, %0d PRBs, ecpriSeqid %0d) leaves after a message that ended at PRB %0d of symbol %0d frame %0d",
@@ -401,12 +433,8 @@
 
     for (int k = 0; k < count; k++) begin
       logic [219:0] prb;
-      int base;
       longint key;
-      base = 36 + 28 * k;
-      prb[219:216] = uc_byte(base)[3:0];
-      for (int i = 0; i < 27; i++)
-        prb[215 - 8 * i -: 8] = uc_byte(base + 1 + i);
+      prb = uc_message_prb(k);
       tag[9:0] = 10'(start + k);
       key = longint'(tag);
       uc_prbs++;
@@ -1137,9 +1165,130 @@
     uc_counter(REG_UL_MISSING, 0, "UL_MISSING after the last core reset");
   endtask
 
-  localparam string UPLINK_CASES [10] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
+  // entry written twice while its first ID's messages wait
+  // With du_ul_tready low every port sends symbols 1 to 3 of 0x0A00, two PRBs each. Entry 0 then takes 0x0B00 and
+  // soon after 0x0C00, and du_ul_tready rises before the ports send the same symbols of 0x0C00. Symbol 1 of 0x0A00
+  // waits in the send buffer by then and leaves as 0x0A00 with count 0. Its other symbols are discarded, so no
+  // message of 0x0C00 carries their sums, and 0x0C00's messages count from 0 with each PRB leaving once.
+  task automatic uc_eaxc_twice();
+    logic [15:0] eaxcs [4];
+    eaxcs = '{16'h0A00, 16'h0000, 16'h0000, 16'h0000};
+    uc_start(2000, eaxcs);
+    @(negedge core_clk);
+    du_ul_tready = 0;
+    uc_level(4);
+    for (int s = 1; s <= 3; s++)
+      for (int p = 0; p < 4; p++)
+        uc_section(p, 16'h0A00, 6'(s), 12'(20 + s), 0, 2);
+    uc_expect_range(16'h0A00, 6'd1, 0, 1, 4'hF);
+    uc_drain();
+    repeat (300) @(negedge core_clk);
+
+    reg_write_checked(REG_EAXC, 32'h8000_0B00);
+    repeat (uc_random(241)) @(negedge core_clk);
+    reg_write_checked(REG_EAXC, 32'h8000_0C00);
+    uc_old_id['h0B00] = 'h0A00;
+    uc_old_id['h0C00] = 'h0A00;
+
+    // the new ID's symbols reach the ports once du_ul_tready has risen
+    uc_level(100);
+    for (int s = 1; s <= 3; s++) begin
+      for (int p = 0; p < 4; p++)
+        uc_section(p, 16'h0C00, 6'(s), 12'(30 + s), 0, 2);
+      uc_expect_range(16'h0C00, 6'(s), 0, 1, 4'hF);
+    end
+    repeat (200) @(negedge core_clk);
+    du_ul_tready = 1;
+    uc_counter(REG_UL_LATE, 0, "UL_LATE after an entry was written twice");
+    uc_counter(REG_UL_MISSING, 0, "UL_MISSING with every port sending every tag");
+  endtask
+
+  // combiner rate across symbols
+  // Every port sends twelve 8-PRB sections of one eAxC, one symbol each, while du_ul_tready is low. It rises 300
+  // cycles after the last section is received, so that every tag is held when the combiner starts again. Then three
+  // ports send twelve such sections of a second eAxC and the fourth a later section, so that the fourth is missing
+  // for all 96 tags at once.
+  task automatic uc_rate_symbols();
+    logic [15:0] eaxcs [4];
+    int limit;
+    int second;
+    eaxcs = '{16'h0F20, 16'h0F30, 16'h0000, 16'h0000};
+    limit = (24 + thames_pkg::COMBINER_LANES - 1) / thames_pkg::COMBINER_LANES;
+    uc_start(UL_WINDOW_LIMIT, eaxcs);
+    @(negedge core_clk);
+    du_ul_tready = 0;
+    uc_level(4);
+    for (int s = 0; s < 12; s++) begin
+      for (int p = 0; p < 4; p++)
+        uc_section(p, eaxcs[0], 6'(s), 12'(s), 0, 8);
+      uc_expect_range(eaxcs[0], 6'(s), 0, 7, 4'hF);
+    end
+    uc_drain();
+    repeat (300) @(negedge core_clk);
+    du_ul_tready = 1;
+    uc_wait_quiet(300.0, 3000.0);
+    uc_rate_figure("four ports after a du_ul stall", 0, limit);
+
+    second = uc_messages;
+    uc_level(4);
+    for (int s = 0; s < 12; s++) begin
+      for (int p = 0; p < 3; p++)
+        uc_section(p, eaxcs[1], 6'(s), 12'(s), 0, 8);
+      uc_expect_range(eaxcs[1], 6'(s), 0, 7, 4'b0111);
+    end
+    uc_level(4);
+    uc_section(3, eaxcs[1], 6'd12, 12'd12, 0, 8);
+    uc_drain();
+    uc_wait_quiet(300.0, 3000.0);
+    uc_rate_figure("three ports and a later section", second, limit);
+    for (int p = 0; p < 3; p++)
+      uc_section(p, eaxcs[1], 6'd12, 12'd12, 0, 8);
+    uc_expect_range(eaxcs[1], 6'd12, 0, 7, 4'hF);
+    uc_counter(REG_UL_MISSING, 96, "UL_MISSING for 96 PRBs without port 3");
+    uc_finish();
+  endtask
+
+  // Cycles per PRB over twelve 8-PRB messages from the given one on. Messages that follow each other back to back
+  // on du_ul were combined before they could leave, so the figure starts at the first that leaves later than that.
+  // After the du_ul stall at 8 lanes only the last few intervals are at the combiner's pace, so two are enough.
+  function automatic void uc_rate_figure(input string what, input int first, input int limit);
+    int start;
+    int prbs;
+    real per_prb;
+    if (uc_message_cycle.size() < first + 12) begin
+      error($sformatf("combiner rate, %s: %0d messages, expected 12", what, uc_message_cycle.size() - first));
+      return;
+    end
+    if (verbose)
+      for (int i = first + 1; i < first + 12; i++)
+        $display("combiner rate, %s: message %0d of %0d PRBs %0d cycles after the one before", what, i - first,
+                 uc_message_count[i], uc_message_cycle[i] - uc_message_cycle[i - 1]);
+    start = -1;
+    for (int i = first + 1; i < first + 12 && start < 0; i++) begin
+      int beats;
+      beats = (36 + 28 * uc_message_count[i - 1] + 15) / 16;
+      if (uc_message_cycle[i] - uc_message_cycle[i - 1] > longint'(beats + 3))
+        start = i;
+    end
+    prbs = 0;
+    if (start >= 0)
+      for (int i = start; i < first + 11; i++)
+        prbs += uc_message_count[i];
+    if (prbs < 16) begin
+      error($sformatf("combiner rate, %s: %0d PRBs left at the combiner's pace, too few to measure", what, prbs));
+      return;
+    end
+    per_prb = real'(uc_message_cycle[first + 11] - uc_message_cycle[start]) / real'(prbs);
+    $display("combiner rate, %s: %0d lanes, %0.2f cycles per PRB over %0d PRBs, limit %0d", what,
+             thames_pkg::COMBINER_LANES, per_prb, prbs, limit);
+    if (per_prb > real'(limit) + 0.001)
+      error($sformatf("combiner rate, %s: %0.2f cycles per PRB with %0d lanes, limit %0d", what, per_prb,
+                      thames_pkg::COMBINER_LANES, limit));
+  endfunction
+
+  localparam string UPLINK_CASES [11] = '{"ul_lookup_wait", "ul_split_expiry", "ul_entry_rewrite", "ul_section_cut",
                                           "ul_reset_discard", "ul_lane4", "ul_header_cut", "ul_eaxc_renew",
-                                          "ul_input_buffer", "ul_core_reset"};
+                                          "ul_input_buffer", "ul_core_reset", "ul_eaxc_twice"};
 
   task automatic uplink_case(input string name);
     uc_name = name;
@@ -1156,9 +1305,11 @@
       "ul_core_reset": uc_core_reset();
       "ul_rate": uc_rate();
       "ul_eaxc_order": uc_eaxc_order();
+      "ul_eaxc_twice": uc_eaxc_twice();
+      "ul_rate_symbols": uc_rate_symbols();
       default: error({"unknown test ", name});
     endcase
-    if (name != "ul_rate" && name != "ul_eaxc_order")
+    if (name != "ul_rate" && name != "ul_eaxc_order" && name != "ul_rate_symbols")
       uc_finish();
   endtask
 
@@ -1186,6 +1337,7 @@
     uc_stalls_on = 0;
     uc_before_reset.delete();
     uc_reset_end = -1;
+    uc_old_id.delete();
     uc_quiet = 0;
     uc_steps.delete();
     uc_counter_address.delete();
