@@ -668,7 +668,6 @@
     int later_ids [$];
     int pool_ids [$];
     int pool_frame;
-    int left_id;
     int arrived;
     logic [31:0] drops_before;
     logic [31:0] drops_after;
@@ -690,7 +689,7 @@
     reg_write_checked(REG_CELL_MASK, 32'h1);
     reg_write_checked(16'(REG_CELL_MASK + 4), 32'h6);
     frames[0] = case_dl_frame(CASE_EAXC_B, 100 + $urandom % 301, 8'h51);
-    left_id = case_expect(frames[0], 1, 0);
+    // port 1 never joined that message, so it must receive none of it (Concurrent requests, cell mask row)
     cell1_ids.push_back(case_expect(frames[0], 2, 1));
     du_queue.push_back(frames[0]);
     wait (du_queue.size() == 0 && !du_busy);
@@ -749,8 +748,7 @@
       case_wait_done(pool_ids, 8000.0);
     watch_lane(1, "");
     watch_lane(2, "");
-    $display("port 1 taken back out of cell 1: %0d of 2 frames of cell 1 on port 2, port 1 %0s the frame it left",
-             arrived, exp_done[left_id] ? "received" : "did not receive");
+    $display("port 1 taken back out of cell 1: %0d of 2 frames of cell 1 on port 2", arrived);
   endtask
 
   task automatic downlink_case(input string name);
