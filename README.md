@@ -54,7 +54,7 @@ estimates.
 |---|---|---|---|
 | Downlink latency, DU word to transmit FIFO, uncontended | at most 12 cycles | 11 cycles | bench `workload`, r44 partition sign-off and bench runs of the top |
 | DU words accepted per cycle | at least 1.0 | 1.0 | bench `workload`, r44 |
-| Combiner cycles per PRB | at most 6 at the delivered 4 lanes; 4 at 6 lanes, 3 at 8 | 6 at 4 lanes; 4.00 at 6 lanes, 3.00 at 8 | bench `ul_burst`, r44; flow/scripts/bench_lanes.py, r44 |
+| Combiner cycles per PRB | at most 6 at the delivered 4 lanes; 4 at 6 lanes, 3 at 8 | 6 at 4 lanes; 4.00 at 6 lanes, 3.00 at 8, also with one symbol per section after a du_ul stall | bench `ul_burst`, r45; flow/scripts/bench_lanes.py (`ul_rate`, `ul_rate_symbols`), r45 |
 | Uplink alignment window | at least 1.0 us | 1.05 us from the bench, 1.15 us of bank space | bench `ul_skew_1050`, r44; flow/scripts/ul_window.py, r41 |
 | Coverage, lines and branches | at least 90% | partition 97.99% and 97.67%; top 99.16% and 98.86% | r44 partition sign-off; top: r44 CI function check at commit 6c00129 |
 | Mutants, all and control | 85% and 70% | partition 96.7% and 85.0% (95.0% in the r44 CI check); top 90.0% and 85.0% | r44 partition sign-off; top: r44 CI function check at commit 6c00129 |
@@ -127,8 +127,11 @@ before the mend only when it runs first in its host run. At 6 and 8 lanes the be
 burst to measure with the mended RTL, which drains the backlog before the run's window opens. The matcher's chain
 that gives those lanes their rate exists only above 4 lanes, so only bench_lanes.py, not the sign-off bench, its
 coverage or its mutants, exercises it. No legal input reaches the port store's head copy loading a record on a pop,
-so the bench cannot catch a fault there, and `make formal` proves it instead. An EAXC entry's generation is one
-bit, so an entry written A, then B, then C while copies or a message of A are still held takes them for C's.
+so the bench cannot catch a fault there, and `make formal` proves it instead. At 6 and 8 lanes the chain follows
+a change of symbol only when every holding port's section ends at the same PRB; where the holders' sections end at
+different PRBs and a port's next section starts another symbol, the next PRB still takes the four-cycle select
+path. The bench's mask-leave case writes each CELL_MASK only after the previous APB write has completed, so its
+writes land 30 to 100 ns after the start block rather than down to 20 ns.
 A PRB combined with a port missing just before its entry is written with a new ID counts in UL_MISSING even when
 its message is then discarded. The bench's core-reset case in the uplink catches a framer whose fill state
 misses the reset only when a renewal's close is still waiting for its last PRB at the reset, a window of about 16
