@@ -136,3 +136,12 @@ r44,thames_fhm,shift,,0.0,14.3,,,18454.5,110593,51.1,shift-mode hold after its r
 r44,thames_fhm,groute,-38.5,-900.9,-2.9,0,,18454.5,110593,51.1,
 r44,thames_fhm,grepair,-11.7,-53.8,10.2,0,,18603.8,111585,51.5,worst path core reset synchronizer to clock gate enables; one partition input pin buffered halfway then none over 65% of its limit
 r44,thames_fhm,droute,,,,,354,18603.8,111585,51.5,detailed route resumed from the repaired global routes: 354 violations after pass 19 (4 h 20 min of passes on 12 threads); stopped at the session end; rows 76.1% full and the band north of the SRAMs 95.0% (flow/scripts/density_map.tcl)
+r45t,thames_fhm,gplace,8.8,0.0,-9.8,,,17355.8,103127,48.1,placement trial on run r44's RTL with the north band held to 85% of the placement density during global placement (8 threads); band 73 to 78%
+r45t,thames_fhm,cts,12.4,0.0,12.6,,,18490.9,110339,51.2,trial: 18 bins over 90% (r44: 32); north band 84 to 98%
+r45t,thames_fhm,grepair,5.8,0.0,10.9,0,,18681.6,111825,51.8,trial: detailed route 79527 violations after pass 0 and then stopped
+r45,thames_fhm,synth,,,,,,15334.9,105594,,mends: downlink port set of a message waiting for a port taken out; stale marks on a renewed eAxC entry's held state; matcher chain across a change of symbol
+r45,thames_fhm,place,37.1,0.0,-9.9,,,17458.2,103696,48.4,north band held to 85% at global placement; synth to place on 6 threads
+r45,thames_fhm,cts,14.8,0.0,11.7,,,18543.0,110557,51.4,cts onward on 12 threads; 23 bins over 90% (mean 75.5%); north band 80 to 93%
+r45,thames_fhm,shift,,0.0,13.7,,,18564.8,110930,51.4,shift-mode hold after its repair
+r45,thames_fhm,groute,-64.6,-4175.2,-4.1,0,,18564.8,110930,51.4,
+r45,thames_fhm,grepair,14.8,0.0,11.7,0,,18722.5,111887,51.9,rows 76.0% full (29 bins over 90%); no partition input pin over its slew limit

@@ -36,9 +36,14 @@ buffers, DL_LATENCY under a queue, and the combiner rate at 6 and 8 lanes. It al
 paths that stopped run r43's top. Run r44 rebuilt both levels from the committed files on a new machine. The
 partition signed off again with run r43's figures, and the top's layout of the mended RTL reached the repair on
 global routes at -11.7 ps of setup. Its detailed route still had 354 violations after 19 passes and 4 h 20 min
-(runs/r44_top_route.rst). The mended RTL fills the top's rows to 76% on average and the band north of the SRAM
-columns to 95%, where the clock tree stage adds gate copies and hold buffers, so every layout figure of the top in
-the table is still run r42c's, of the RTL before the mends.
+(runs/r44_top_route.rst). Run r45 (runs/r45_port_mends.rst) mended three more at the ports: a cell's message
+waiting for a port that is taken out of the cell before it joined, an eAxC entry renewed twice while its first ID's
+messages wait, and the combiner rate at 6 and 8 lanes at a change of symbol. Its top, built from synthesis on that
+RTL with the band north of the SRAM columns held to 85% of the placement density during global placement, reached
++14.8 ps of setup after the repair on the global routes. Its detailed route had 939 violations after 12 passes, and
+its markers, now written after every pass, lie in the downlink crossbar above partition 2's north-west corner,
+most of them between two M5 strap pairs 2 um apart. No routed database of the mended RTL exists yet, so every
+layout figure of the top in the table is still run r42c's, of the RTL before the mends.
 
 ## Targets and results
 
@@ -111,15 +116,15 @@ Open, each in signoff/pending with its figure and cause:
 - the data slew at the partitions' input pins, 19 pins over 320 ps in run r42c (flat_timing, which now measures
   it at the cells behind each pin on the flat netlists);
 
-Not yet in signoff/pending, since no routed top of the mended RTL exists: run r44's top (104,643 cells synthesized)
-reached +15.0 ps of setup after placement, +1.5 ps after the clock trees, and -11.7 ps at SS after the repair on the
-global routes (TNS -53.8 ps, no overflow; run r43: -51.0 ps). Its worst paths now run from the core reset
-synchronizer to clock-gate enables, left to the ECO stage's repair on the routed database. One partition input pin
-was buffered halfway, and then none was over 65% of its slew limit. The detailed route that followed fell from
-81,876 router violations after its first pass to 1,004 after its tenth, at about 20 minutes a pass, and had not
-ended at this commit (runs/r44_port_mends.rst). The ECO, the GDS and the top's sign-off of the mended RTL are
-still to run, and `make signoff` from a clean checkout has not run on this RTL. The ECO stage's scripts find their
-cells and nets by query, so no patch written for run r42c's layout is left to set aside.
+Not yet in signoff/pending, since no routed top of the mended RTL exists: run r45's top (105,594 cells synthesized)
+reached +37.1 ps of setup after placement, +14.8 ps after the clock trees, and +14.8 ps at SS after the repair on
+the global routes (hold +11.7 ps, no overflow; run r44: -11.7 ps). No partition input pin was over its slew limit
+on the global routes. The detailed route fell from 78,325 router violations after its first pass to 939 after its
+twelfth and was stopped at this commit. From the fourth pass on, three quarters or more of its markers lie in the
+downlink crossbar (x 120 to 180 um, y 118 to 140 um), and up to half in the 4 um between the M5 strap pairs at
+156.8 and 158.8 um, whose via stacks reach every row. The ECO, the GDS and the top's sign-off of the mended RTL
+are still to run, and `make signoff` from a clean checkout has not run on this RTL. The ECO stage's scripts find
+their cells and nets by query, so no patch written for run r42c's layout is left to set aside.
 
 Known weaknesses: the bench's input-buffer case reaches the full buffer only through the arrangement of its seed
 (117) at the bench's clock phases, so a change of timing elsewhere can move it off the hazard; it fails on the RTL
