@@ -129,6 +129,7 @@ Pass  Violations Elapsed  Markers  Crossbar  Column  Run r44
 9     1,397      14:04    1,397    1,384    798      1,210
 10    1,014      18:05    1,014    1,003    586      1,004
 11    939        19:45    939      936      586      650
+12    828        29:32    828      826      506      443
 ===== ========== ======== ======== ======== ======== ==========
 
 The north band that run r44's record suspected held 93 markers after the fourth pass, 7 after the fifth and none
@@ -156,7 +157,10 @@ global placement, added a hard placement blockage over x 156.6 to 159.4 um and y
 over the two pairs, where no cell then stood after legalization), and ran the placement, clock tree, shift and
 route stages again on 8 threads (a build folder outside the checkout; the blockage is not part of the committed
 flow). It reached +8.3 ps of setup and +12.5 ps of hold after the repair on the global routes (run r45: +14.8 and
-+11.7 ps). STRIP_PLACEHOLDER
++11.7 ps). Its first pass left 514 markers in the column against run r45's 894, out of 7,966 and 7,616 in the
+crossbar, but a first pass only lays the routes down, and the trial's second pass had not ended when both routes
+were stopped for landing, 56 minutes into the trial's detailed route. Whether the column stops holding the late
+passes is therefore not known.
 
 Not run or open
 ---------------

@@ -145,3 +145,5 @@ r45,thames_fhm,cts,14.8,0.0,11.7,,,18543.0,110557,51.4,cts onward on 12 threads;
 r45,thames_fhm,shift,,0.0,13.7,,,18564.8,110930,51.4,shift-mode hold after its repair
 r45,thames_fhm,groute,-64.6,-4175.2,-4.1,0,,18564.8,110930,51.4,
 r45,thames_fhm,grepair,14.8,0.0,11.7,0,,18722.5,111887,51.9,rows 76.0% full (29 bins over 90%); no partition input pin over its slew limit
+r45,thames_fhm,droute,,,,,828,18722.5,111887,51.9,detailed route on 12 threads: 828 violations after pass 12; stopped for landing; from pass 3 on most markers in the downlink crossbar between the M5 strap pairs at 156.8 and 158.8 um (flow/scripts/route_markers.py)
+r45s,thames_fhm,grepair,8.3,0.0,12.5,0,,18724.9,111909,51.9,trial from run r45's global placement with a hard placement blockage between the two strap pairs over the crossbar; detailed route stopped in its second pass

@@ -40,7 +40,7 @@ global routes at -11.7 ps of setup. Its detailed route still had 354 violations 
 waiting for a port that is taken out of the cell before it joined, an eAxC entry renewed twice while its first ID's
 messages wait, and the combiner rate at 6 and 8 lanes at a change of symbol. Its top, built from synthesis on that
 RTL with the band north of the SRAM columns held to 85% of the placement density during global placement, reached
-+14.8 ps of setup after the repair on the global routes. Its detailed route had 939 violations after 12 passes, and
++14.8 ps of setup after the repair on the global routes. Its detailed route had 828 violations after 13 passes, and
 its markers, now written after every pass, lie in the downlink crossbar above partition 2's north-west corner,
 most of them between two M5 strap pairs 2 um apart. No routed database of the mended RTL exists yet, so every
 layout figure of the top in the table is still run r42c's, of the RTL before the mends.
@@ -119,8 +119,8 @@ Open, each in signoff/pending with its figure and cause:
 Not yet in signoff/pending, since no routed top of the mended RTL exists: run r45's top (105,594 cells synthesized)
 reached +37.1 ps of setup after placement, +14.8 ps after the clock trees, and +14.8 ps at SS after the repair on
 the global routes (hold +11.7 ps, no overflow; run r44: -11.7 ps). No partition input pin was over its slew limit
-on the global routes. The detailed route fell from 78,325 router violations after its first pass to 939 after its
-twelfth and was stopped at this commit. From the fourth pass on, three quarters or more of its markers lie in the
+on the global routes. The detailed route fell from 78,325 router violations after its first pass to 828 after its
+thirteenth and was stopped at this commit. From the fourth pass on, three quarters or more of its markers lie in the
 downlink crossbar (x 120 to 180 um, y 118 to 140 um), and up to half in the 4 um between the M5 strap pairs at
 156.8 and 158.8 um, whose via stacks reach every row. The ECO, the GDS and the top's sign-off of the mended RTL
 are still to run, and `make signoff` from a clean checkout has not run on this RTL. The ECO stage's scripts find
