@@ -221,6 +221,47 @@ proc after_power_grid {} {
   }
   puts "floorplan: $count M7 obstructions keep a third of the tracks free"
 
+  # The M5 pair of the 12.288 um pitch stands 2 um from a pair of the 6.144 um pitch, both with via stacks to
+  # every row. In run r45 up to half of the crossbar's late markers lay in one such column, and a trial with no
+  # cells there left 514 markers in it after the first pass against 894. Over the crossbar window no cell
+  # stands between or under two pairs less than 3 um apart.
+  lassign [crossbar_window] left bottom right top
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$box getDY] > [$box getDX] && [$box xMax] > $left && [$box xMin] < $right \
+              && [$box yMax] > $bottom && [$box yMin] < $top} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach strap [lsort -integer -index 0 -unique $straps] {
+    lassign $strap x0 x1
+    if {[llength $pairs] && $x0 - [lindex $pairs end 1] < [ord::microns_to_dbu 0.1]} {
+      lset pairs end 1 [expr {max($x1, [lindex $pairs end 1])}]
+    } else {
+      lappend pairs [list $x0 $x1]
+    }
+  }
+  set count 0
+  foreach pair [lrange $pairs 0 end-1] next [lrange $pairs 1 end] {
+    if {[lindex $next 0] - [lindex $pair 1] < [ord::microns_to_dbu 3.0]} {
+      odb::dbBlockage_create $block [lindex $pair 0] $bottom [lindex $next 1] $top
+      puts [format "floorplan: no cells between the M5 pairs at %.3f and %.3f um over the crossbar" \
+        [ord::dbu_to_microns [lindex $pair 0]] [ord::dbu_to_microns [lindex $next 0]]]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no M5 strap pairs less than 3 um apart over the crossbar"
+  }
+
   # The partition's abstract holds its own shapes, so that pins on its edges can be reached. The top keeps
   # off the rest of it below M7, within the rows that hold the partition's cells.
   foreach inst [$block getInsts] {

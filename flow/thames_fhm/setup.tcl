@@ -49,12 +49,50 @@ proc north_band_blockage {} {
     {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {100.0 * $::place_reserve_share}]]
   return $blockage
 }
+
+# The downlink crossbar's 4:1 selects lie in the band between the partition row and the downlink banks, between
+# the pin edges of the outer two banks. In run r45 three quarters of the detailed router's markers from its
+# fourth pass on lay there, on M2 to M4, while the global routes had no overflow. Global placement holds the
+# window to the same share as the north band, the floorplan keeps cells out from between M5 strap pairs that
+# stand close together there, and the global router reserves more of M2 to M4 over it.
+proc crossbar_window {} {
+  set block [ord::get_db_block]
+  set banks {}
+  set row_top 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+      set box [$inst getBBox]
+      lappend banks [list [$box xMin] [$box xMax] [$box yMin]]
+    } elseif {$master in $::blocks} {
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  if {[llength $banks] != 4 || $row_top == 0} {
+    error "crossbar window: [llength $banks] downlink banks and a partition row top at $row_top"
+  }
+  set banks [lsort -integer -index 0 $banks]
+  set bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 2}]]
+  return [list [lindex $banks 0 1] $row_top [lindex $banks end 0] $bottom]
+}
+
+proc crossbar_blockage {} {
+  set box [crossbar_window]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+  $blockage setMaxDensity [expr {100.0 * $::place_reserve_share}]
+  puts [format "gplace: crossbar %.1f %.1f %.1f %.1f um held to %.0f%% of the placement density" \
+    {*}[lmap value $box {ord::dbu_to_microns $value}] [expr {100.0 * $::place_reserve_share}]]
+  return $blockage
+}
+
 if {[info commands global_placement] ne {}} {
   rename global_placement global_placement_everywhere
   proc global_placement {args} {
-    set blockage [north_band_blockage]
+    set blockages [list [north_band_blockage] [crossbar_blockage]]
     global_placement_everywhere {*}$args
-    odb::dbBlockage_destroy $blockage
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
   }
 }
 
