@@ -5,15 +5,6 @@
 # a third obstructed already. Overflow is still let through to the detailed router.
 set routing_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.0}
 set route_allow_congestion 1
-
-# In run r45 the detailed router's late markers lay on M2 to M4 over the downlink crossbar, whose global routes
-# had no overflow there, so the global router keeps more of those layers free over it.
-foreach value [crossbar_window] {
-  lappend crossbar_um [ord::dbu_to_microns $value]
-}
-foreach layer {M2 M3 M4} {
-  set_global_routing_region_adjustment $crossbar_um -layer $layer -adjustment 0.25
-}
 set route_congestion_iterations 20
 
 # On the routed database of run r32 the worst setup path at SS (-206.0 ps) ran behind a BUFx2 that drove 56 fF
