@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # fill and supplies
+# Hard placement blockages only steer the placers. Fill left out under them broke the rows' wells (62 n-wells
+# without a tap between the top's crossbar columns in run r46), so they go before the fill.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement [concat {*}[lmap vt $vts {list DECAP*_ASAP7_75t_$vt FILLER*_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
