@@ -53,8 +53,8 @@ proc north_band_blockage {} {
 # The downlink crossbar's 4:1 selects lie in the band between the partition row and the downlink banks, between
 # the pin edges of the outer two banks. In run r45 three quarters of the detailed router's markers from its
 # fourth pass on lay there, on M2 to M4, while the global routes had no overflow. Global placement holds the
-# window to the same share as the north band, the floorplan keeps cells out from between M5 strap pairs that
-# stand close together there, and the global router reserves more of M2 to M4 over it.
+# window to the same share as the north band, and the floorplan keeps cells out from between M5 strap pairs
+# that stand close together there.
 proc crossbar_window {} {
   set block [ord::get_db_block]
   set banks {}
