@@ -4,9 +4,10 @@ Thames-FHM integration
 Thames-FHM is handed to the chip as one hard macro, ``thames_fhm``, which holds four copies of the partition
 ``ru_port`` and twelve SRAM macros. The chip places it, feeds its supplies at bumps above it, routes over it on the
 free part of M7 and on M8 and M9, and times it through its Liberty view or through its netlist and parasitics.
-This document gives what the chip needs for each of these. Figures come from the final databases of run r41, the
-release run (its record is in runs/), and the views that its ``make handoff`` built from them, unless another run is
-named. The targets that the figures are held to are the specification's, and the Thames-FHM plan derives the sizes
+This document gives what the chip needs for each of these. Figures come from the final databases of run r41 and
+the views that its ``make handoff`` built from them, unless another run is named. The open items at the end are
+those of run r46, whose layout holds the present RTL, and the other figures were not all measured again on it.
+The targets that the figures are held to are the specification's, and the Thames-FHM plan derives the sizes
 and budgets that are restated here.
 
 Outline and pins
@@ -288,21 +289,12 @@ top reads the partition's early views for min analysis as well.
 Open items
 ----------
 
-Release 1.0 (run r41) is not signed off. The partition is (SIGNOFF PASS in its whole and its ``--release`` runs);
-the top is not, and each item below stands in signoff/pending with its cause.
+The hand-off views of run r46 hold the RTL with every mend at the ports. The partition is signed off (SIGNOFF PASS
+in run r46); the top is not, and each item below stands in signoff/pending with its cause. Every check of both
+levels' views passes (82 of 82), flat timing passes in both modes (shift-mode hold +4.8 ps at the fast corner), and
+no partition input pin is over 320 ps (275.6 ps at most).
 
-- Liberty: the model's clock-to-output tables are indexed by the output's whole load, the level's own net
-  included, while a chip gives only its own load. At an output with a long net inside the level the view is early
-  for both the latest and the earliest arrival: at ``link_up`` of the partition by 5.5 ps at the slow corner to
-  6.6 ps at the fast corner, over the check's 5 ps (Views). Every check of the top's own views passes.
-- Supplies: one VDD-VSS short on M7 at (218.496, 7.377) um, where a VDD via stack of the top's grid lands inside a
-  partition strap that the grid builder had drawn outside its partition. The flow's fix keeps every partition strap
-  inside its partition; a layout built with it has not been judged yet.
-- Data slew over 320 ps on 10 pins at SS, the worst 385.1 ps at a delay cell in front of an SRAM address pin.
-- Timing: flat shift-mode hold at the fast corner, -5.9 ps at the partition's rewrite_data registers from the top's
-  port_vlan_id registers (sign-off, with the partitions by their views, reads +6.2 ps). Functional timing and
-  shift-mode setup pass flat too.
-- Clock insertion (flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 296.8 to 372.7 ps
-  against 350 ps and 116.4 ps across the hierarchy against 100 ps; ``scan_clk`` up to 442.6 ps against 350 ps.
-- DRC: M4.S.2 on 282 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
+- Clock insertion (flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 282.5 to 381.1 ps
+  against 350 ps and 146.9 ps across the hierarchy against 100 ps; ``scan_clk`` up to 472.9 ps against 350 ps.
+- DRC: M4.S.2 on 260 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
   pins; every other rule passes beyond the stock classes.

@@ -147,3 +147,14 @@ r45,thames_fhm,groute,-64.6,-4175.2,-4.1,0,,18564.8,110930,51.4,
 r45,thames_fhm,grepair,14.8,0.0,11.7,0,,18722.5,111887,51.9,rows 76.0% full (29 bins over 90%); no partition input pin over its slew limit
 r45,thames_fhm,droute,,,,,828,18722.5,111887,51.9,detailed route on 12 threads: 828 violations after pass 12; stopped for landing; from pass 3 on most markers in the downlink crossbar between the M5 strap pairs at 156.8 and 158.8 um (flow/scripts/route_markers.py)
 r45s,thames_fhm,grepair,8.3,0.0,12.5,0,,18724.9,111909,51.9,trial from run r45's global placement with a hard placement blockage between the two strap pairs over the crossbar; detailed route stopped in its second pass
+r46,ru_port,final,15.1,0.0,6.9,,0,6187.2,22166,100.0,both levels rebuilt from synthesis on a new machine (files of f62f161); partition identical to r43 and r44; whole sign-off -j3 --record: SIGNOFF PASS (27 checks)
+r46,thames_fhm,synth,,,,,,15334.9,105594,,RTL of e60c6f7 (as r45)
+r46,thames_fhm,place,14.6,0.0,-9.9,,,17459.3,103685,48.4,crossbar window held to 85% at global placement; hard blockages over the five M5 pair columns less than 3 um apart there (GPL target density 0.97)
+r46,thames_fhm,cts,9.5,0.0,12.6,,,18566.5,110956,51.4,39 bins over 90% (mean 75.6%)
+r46,thames_fhm,shift,,0.0,10.5,,,18593.5,111419,51.5,shift-mode hold after its repair
+r46a,thames_fhm,groute,-157.1,-113496.3,-49.0,27,,18593.5,111419,51.5,global routing region adjustment 0.25 on M2 to M4 over the crossbar: GRT-0053 gave M3 and M4 3.7 and 3.8 times their own resources; stopped and taken out (3ea5725)
+r46,thames_fhm,groute,-19.2,-341.5,7.4,0,,18593.5,111419,51.5,23.65% of resources used
+r46,thames_fhm,grepair,2.7,0.0,11.2,0,,18731.9,112256,51.9,crossbar bins 42 to 65% (44 bins over 90%); two partition input pins buffered halfway; none over its slew limit
+r46,thames_fhm,routed,-37.9,-465.0,6.7,,0,30927.4,112256,85.7,detailed route 0 violations after 22 passes (1 h 4 min on 12 threads; r45: 828 after 13 passes in 2 h 36 min)
+r46,thames_fhm,eco,14.5,0.0,6.7,,0,30927.4,112351,85.7,Vt swap of 237 cells to SLVT (-37.9 to +14.5 ps); shift pass 91 delay cells at flat hold entries and 4 more; incremental route 0 violations
+r46,thames_fhm,final,14.5,0.0,6.7,,0,31140.9,112351,86.3,final stage again with 3b5fd02 (fill under the crossbar blockages): first sign-off lvs failed on 62 n-wells without a tap there

@@ -20,16 +20,16 @@ thames_fhm,bench_dl_latency_cycles,11
 thames_fhm,bench_dl_words_per_cycle,1
 thames_fhm,bench_ul_prb_cycles,6
 thames_fhm,bench_ul_window_ns,1050
-thames_fhm,cell_area_um2,16967.7
+thames_fhm,cell_area_um2,18446.6
 thames_fhm,core_area_um2,73048.7
 thames_fhm,die_area_um2,74223.3
 thames_fhm,excepted_endpoints,216
 thames_fhm,exceptions,19
-thames_fhm,hold_slack_ns,0.005411
+thames_fhm,hold_slack_ns,0.006701
 thames_fhm,max_delays_ns,0.8
 thames_fhm,period_ns,0.9697
-thames_fhm,power_mw,97.8988
-thames_fhm,setup_slack_ns,0.014831
-thames_fhm,synth_cells,96477
-thames_fhm,timed_endpoints,103828
-thames_fhm,wire_length_um,935349
+thames_fhm,power_mw,99.1476
+thames_fhm,setup_slack_ns,0.014475
+thames_fhm,synth_cells,105578
+thames_fhm,timed_endpoints,111904
+thames_fhm,wire_length_um,1.00452e+06
