@@ -520,6 +520,10 @@ def dl_basic(lanes):
     dl.send(du.message(cells[1], 500, real_length=700), gap=50, expect="accept")
     dl.send(du.message(cells[3], 40), gap=50, expect="accept")
     dl.send(du.message(cells[2], 60, real_length=40), gap=50, expect="accept")
+    # two-word frames, which end before their lookup, the last one with the next frame straight behind it
+    for cell, real_length in ((0, 24), (1, 28), (3, 32), (2, 30)):
+        dl.send(du.message(cells[cell], 60, real_length=real_length), gap=50, expect="accept")
+    dl.send(du.message(cells[0], 200), expect="accept")
     # drops
     dl.send(du.message(0x0999, 300), gap=50, expect="unknown")
     dl.send(du.message(cells[3], 300, ethertype=0x0800), gap=50, expect="format")

@@ -665,8 +665,8 @@ def test_generated_case(tmp_path, name, lanes):
     if name == "dl_basic":
         # the third long message and a payload size beyond the pool
         assert counters[tm.COUNTERS["DL_DROP_FULL"]] == 2
-        # five flagged frames, two more that carry du_dl_tvalid gaps, and one 8,000 bytes too long
-        assert counters[tm.COUNTERS["DL_FLAGGED"]] == 5 + 2 + 1
+        # five flagged frames, four of two words, two that carry du_dl_tvalid gaps, and one 8,000 bytes too long
+        assert counters[tm.COUNTERS["DL_FLAGGED"]] == 5 + 4 + 2 + 1
         beats = [int(line, 16) for line in read_hex(folder / "dl_in.hex")]
         inside = [beat >> 146 for number, beat in enumerate(beats) if number and not beats[number - 1] >> 144 & 1]
         assert sum(1 for idle in inside if idle) == 21 and all(idle % 2 for idle in inside if idle)
