@@ -106,7 +106,7 @@ set clock_trunks {
 # layout of run r36, 113.1 ps across the hierarchy, the partitions the later, so one is kept.
 set clock_trunk_delays {
   scan_clk {3.0 121.0} {
-    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
   }
 }
 
@@ -118,7 +118,8 @@ set clock_trunk_delays {
 # to scan_clk's mean arrival. A chain on the scan_clk branch into the APB mux alone, which functional mode does
 # not pass, holds the APB registers back to the core's median: a BUFx4f of SLVT added 14.8 ps at SS in a trial
 # of eight on that database, and the chain's node buffer about 20 ps. The chain is of the tree's own kind of
-# cell, so that it follows the core tree across the corners.
+# cell, so that it follows the core tree across the corners. It has two buffers, since the pin buffer's net,
+# which also drives the corner buffers of the partitions' trunks, holds the branch back by about one more.
 #
 # A clock gate drives its registers like a leaf buffer, so a gate with more registers than a leaf, or with
 # registers spread over the die (the framer's message buffer takes 1,830 behind one), is copied. Each copy
@@ -840,17 +841,29 @@ proc balance_clock_tree {} {
 # The partitions' registers sit 188 to 225 ps below their pins, so the top's earliest registers count against
 # the partitions' latest across the hierarchy. Balancing by size alone leaves the registers near the mux about
 # 85 ps before the latest at SS. The highest cell of each subtree that lies wholly more than the window below the
-# latest gets a buffer in front of its input, once a round, so that no subtree passes the latest.
+# latest gets a buffer in front of its input, once a round. A buffer that takes its subtree past the latest of
+# the round before goes out again, and that cell keeps its input, so the window may be about one buffer's delay.
 set clock_delay_cell BUFx2_ASAP7_75t_SL
-set clock_delay_window 50
+set clock_delay_window 25
 set clock_delay_rounds 3
+
+proc remove_delay_buffer {buffer input net} {
+  set output [[$buffer findITerm Y] getNet]
+  $input disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  $input connect $net
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
 
 proc delay_early_subtrees {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::clock_delay_cell]
   set added 0
+  set kept {}
   for {set round 0} {$round < $::clock_delay_rounds} {incr round} {
-    set inserted 0
+    set inserted {}
     foreach {clock mux} $::clock_roots {
       foreach iterm [[[[$block findInst $mux] findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -862,7 +875,7 @@ proc delay_early_subtrees {} {
       set floor [expr {$latest - $::clock_delay_window}]
       set early {}
       dict for {inst figures} $timing {
-        if {$inst ne $root && [lindex $figures 0] < $floor} {
+        if {$inst ne $root && ![dict exists $kept $inst] && [lindex $figures 0] < $floor} {
           lappend early $inst
         }
       }
@@ -871,8 +884,9 @@ proc delay_early_subtrees {} {
         set net [$input getNet]
         set parent_early 0
         foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal] && [dict exists $timing [$iterm getInst]] && [$iterm getInst] ne $root &&
-              [lindex [dict get $timing [$iterm getInst]] 0] < $floor} {
+          set driver [$iterm getInst]
+          if {[$iterm isOutputSignal] && [dict exists $timing $driver] && $driver ne $root &&
+              ![dict exists $kept $driver] && [lindex [dict get $timing $driver] 0] < $floor} {
             set parent_early 1
           }
         }
@@ -890,15 +904,28 @@ proc delay_early_subtrees {} {
         lassign [$inst getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        incr inserted
+        lappend inserted [list $buffer $inst $input $net $latest]
       }
     }
-    if {$inserted == 0} {
+    if {$inserted eq {}} {
       break
     }
-    incr added $inserted
     estimate_parasitics -placement
-    puts "clock: delay round $round, $inserted early subtrees held back"
+    set removed 0
+    foreach entry $inserted {
+      lassign $entry buffer inst input net latest
+      set timing {}
+      if {[lindex [subtree_timing $buffer timing] 0] > $latest} {
+        remove_delay_buffer $buffer $input $net
+        dict set kept $inst 1
+        incr removed
+      }
+    }
+    if {$removed > 0} {
+      estimate_parasitics -placement
+    }
+    incr added [expr {[llength $inserted] - $removed}]
+    puts "clock: delay round $round, [llength $inserted] early subtrees held back, $removed of them restored"
   }
   puts "clock: $added delay buffers in front of early subtrees"
 }
