@@ -306,8 +306,12 @@ is an estimate.
        register at up to 440.4 ps against 350 ps. On run r41's final layout, the same way, core_clk reaches the
        top's registers and SRAMs at 296.8 to 372.7 ps and spans 116.4 ps across the hierarchy, and scan_clk reaches
        the partition pins at 160.8 to 171.0 ps and every register at up to 442.6 ps; on run r42c's, 297.4 to 372.3
-       ps, 115.3 ps, 160.3 to 172.2 ps and 444.4 ps. The restated budget is not met (runs/r39_rebuild.rst,
-       runs/r41_release.rst, runs/r42_rebuild.rst).
+       ps, 115.3 ps, 160.3 to 172.2 ps and 444.4 ps; on run r46's, 282.5 to 381.1 ps, 146.9 ps, 198.4 to 200.4
+       ps and 472.9 ps. With the straightened branches, corner trunks and delay buffers of the head's clock file,
+       run r47's routed top, flat with the partition's final views (flow/scripts/routed_clock_trees.sh), gives
+       306.0 to 377.0 ps, 96.0 ps, 150.7 to 191.8 ps and 462.5 ps; the partitions' own scan path takes up to
+       about 270 ps from the first cell. The restated budget is not met (runs/r39_rebuild.rst,
+       runs/r41_release.rst, runs/r42_rebuild.rst, runs/r46_crossbar_route.rst, runs/r47_clock_trees.rst).
    * - R3
      - run r37 floorplan and goals
      - The die is 289.98 x 255.96 um (74,223.3 um2 against the goal of 74,230 um2); the top's cells start at

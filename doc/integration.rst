@@ -128,25 +128,29 @@ scan_clk     100 MHz      north      tester, shift mode only; every register (we
 ============ ============ ========== ================================================================
 
 The insertion delay runs from the clock pin to the clock pins of the registers. The table gives, for each group of
-sinks, the earliest and the latest sink's arrival of the rising edge at the slow and the fast corner, without
-derates, from the project's flat timing of run r41 (flow/scripts/flat_sta.tcl: the top's and the partition's final
-netlists with their parasitics, each partition as its netlist). The typical corner was not read in run r41; its
+sinks, the earliest and the latest sink's arrival of the rising edge, from the project's flat timing
+(flow/scripts/flat_sta.tcl: the top's and the partition's final netlists with their parasitics, each partition as
+its netlist, under the constraints' late derate of 5%). The slow corner is run r46's, the layout that is handed
+over, as ``make project-checks`` groups its sinks (flow/scripts/clock_trees.py). The fast corner was read on run
+r46 only for slack, so its column is run r41's, whose trees came from the same clock file; the top's registers and
+SRAMs were read apart there, and the table gives the span of both. The typical corner was read on neither; its
 figures lie between the two. Partition registers on the lane clocks are reached only through the partition's
 clock pins.
 
-============ ====================== ============== ==============
-Clock        Sinks                  Slow (ps)      Fast (ps)
-============ ====================== ============== ==============
-core_clk     top registers          296.8 to 372.7 200.4 to 263.0
-core_clk     SRAMs (estimate)       308.8 to 351.2 208.8 to 245.6
-core_clk     partition registers    352.5 to 413.2 240.3 to 293.7
-ru_rx_clkN   partition N registers  146.0 to 173.1 100.3 to 129.3
-ru_tx_clk    partition registers    201.8 to 241.6 134.6 to 166.3
-apb_clk      top registers          101.8 to 110.3 65.5 to 71.8
-scan_clk     top registers          279.1 to 355.0 189.7 to 252.2
-scan_clk     SRAMs (estimate)       291.0 to 333.4 198.1 to 234.9
-scan_clk     partition registers    362.5 to 442.6 246.9 to 304.1
-============ ====================== ============== ==============
+============ ============================== ================ ================
+Clock        Sinks                          Slow, run r46    Fast, run r41
+                                            (ps)             (ps)
+============ ============================== ================ ================
+core_clk     top registers and SRAMs        282.5 to 381.1   200.4 to 263.0
+core_clk     partition pins                 200.4 to 204.9   --
+core_clk     partition registers            388.4 to 429.4   240.3 to 293.7
+ru_rx_clkN   partition N registers          125.6 to 158.9   100.3 to 129.3
+ru_tx_clk    partition registers            204.6 to 235.2   134.6 to 166.3
+apb_clk      top registers                  105.4 to 110.1   65.5 to 71.8
+scan_clk     top registers and SRAMs        276.2 to 374.8   189.7 to 252.2
+scan_clk     partition pins                 198.4 to 200.4   --
+scan_clk     partition registers            376.0 to 472.9   246.9 to 304.1
+============ ============================== ================ ================
 
 The core's Liberty views state this insertion in their clock tree path arcs. The timer's model ends a tree at a
 partition's clock pin and leaves out the partition's own insertion (at the slow corner it gave ``core_clk`` a
@@ -294,7 +298,9 @@ in run r46); the top is not, and each item below stands in signoff/pending with 
 levels' views passes (82 of 82), flat timing passes in both modes (shift-mode hold +4.8 ps at the fast corner), and
 no partition input pin is over 320 ps (275.6 ps at most).
 
-- Clock insertion (flat at the slow corner): ``core_clk`` at the top's registers and SRAMs 282.5 to 381.1 ps
-  against 350 ps and 146.9 ps across the hierarchy against 100 ps; ``scan_clk`` up to 472.9 ps against 350 ps.
+- Clock insertion (table under Clocks): ``core_clk`` reaches the top's registers and SRAMs over 350 ps and spans
+  146.9 ps across the hierarchy against 100 ps; ``scan_clk`` reaches every register over 350 ps and the partition
+  pins later than about 150 ps. The top's clock file at the head builds other trees than these
+  views', which run r47 routed but did not take to a final layout or views (runs/r47_clock_trees.rst).
 - DRC: M4.S.2 on 260 edges of the kit's SRAM abstracts, whose LEF draws supply rectangles 24 nm from the signal
   pins; every other rule passes beyond the stock classes.

@@ -241,9 +241,12 @@ north-edge clock pins through two corner buffers at the mux's height, in the log
 banks and east of the port 2 banks, and a node in the band above each pair of pins, so that its wires cross the
 banks on M6 and keep out of the band, which carries the downlink crossbar, but for the last 35 um to each pin.
 core_clk reaches the mux through a buffer above it; scan_clk drives the mux and its corners from its pin buffer and
-has a branch west to the APB clock mux. Up
-to run r36 core_clk entered at the north-east corner, whose trunk alone ran about 130 um to the mux, and scan_clk
-on the west edge, from where it reached the partitions' pins at 79 ps and the top's registers at up to 510 ps.
+has a branch west to the APB clock mux. Below each mux every branch buffer stands at the point of its loads' box
+nearest its driver, so that each path runs straight towards its leaf, and subtrees that the balancing leaves early
+are held back by delay buffers, each taken out again where it puts its subtree past the latest register. The layout
+of run r46, which is the one handed over, was built before these trunks and branches: both of its trunks split for
+the partitions at one hub in the band under the east downlink banks, and its branch buffers stand at the centres
+of their loads.
 Each of the 296 DU pins has a slot of its own between 40 and 246 um on the north edge (0.66 um apart), leaving
 10 um free for the two clock pins, the downlink and uplink bits interleaved and each byte's keep bits after their
 data, with the handshake in the middle. Pins are placed before any cell, so without the slots the pin placer

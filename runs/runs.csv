@@ -158,3 +158,11 @@ r46,thames_fhm,grepair,2.7,0.0,11.2,0,,18731.9,112256,51.9,crossbar bins 42 to 6
 r46,thames_fhm,routed,-37.9,-465.0,6.7,,0,30927.4,112256,85.7,detailed route 0 violations after 22 passes (1 h 4 min on 12 threads; r45: 828 after 13 passes in 2 h 36 min)
 r46,thames_fhm,eco,14.5,0.0,6.7,,0,30927.4,112351,85.7,Vt swap of 237 cells to SLVT (-37.9 to +14.5 ps); shift pass 91 delay cells at flat hold entries and 4 more; incremental route 0 violations
 r46,thames_fhm,final,14.5,0.0,6.7,,0,31140.9,112351,86.3,final stage again with 3b5fd02 (fill under the crossbar blockages): first sign-off lvs failed on 62 n-wells without a tap there
+r47,ru_port,final,15.1,0.0,6.9,,0,6187.2,22166,100.0,both levels rebuilt from synthesis on a new machine (files of 01289bb); partition identical to r43 to r46; its sign-off not run again
+r47,thames_fhm,synth,,,,,,15334.9,105594,,RTL as in r46
+r47,thames_fhm,place,14.6,0.0,-9.9,,,17459.3,103685,48.4,as r46
+r47,thames_fhm,cts,11.6,0.0,12.3,,,18623.3,112500,51.6,clock file of 01289bb: straight branches; corner trunks; 1536 delay buffers; core_clk top registers 308.8 to 363.4 ps on placement estimates
+r47,thames_fhm,shift,,0.0,14.0,,,18661.9,113161,51.7,shift-mode hold after its repair (661 hold buffers)
+r47,thames_fhm,groute,-30.1,-163.3,5.3,0,,18661.9,113161,51.7,23.68% of resources used
+r47,thames_fhm,grepair,17.1,0.0,11.5,0,,18795.5,113985,52.1,nine partition input pins buffered halfway; none over 65% of its slew limit on the global routes
+r47,thames_fhm,routed,-13.9,-30.6,2.6,,0,30927.4,113985,85.7,"detailed route 0 violations after 15 passes (2 h 12 min on 12 threads); flat clock trees (flow/scripts/routed_clock_trees.sh): core_clk 306.0 to 377.0 ps, 96.0 ps across the hierarchy, scan_clk up to 462.5 ps, pins 150.7 to 191.8 ps; ECO not run"

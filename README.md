@@ -14,12 +14,15 @@ The specification is in doc/: the plan (sizes, latency table, clocks, floorplan,
 frame formats, registers, concurrent requests), the review table and the integration notes for the chip.
 
 The partition `ru_port` is signed off: its whole sign-off run on run r46's build ends in SIGNOFF PASS, with the
-figures of runs r43 and r44. The top `thames_fhm` is not signed off. Run r46 laid it out from synthesis on the
-mended RTL of commit e60c6f7, and its whole sign-off run ended in SIGNOFF OPEN with 28 checks passed and only drc open, on the M4.S.2 markers of the
-kit's SRAM abstracts ('tool:'). The misses left, each with its cause, are
-listed under Status and stand in signoff/pending. Run r46's layout holds every mend at the ports, and its hand-off
-views are those that `make handoff` builds from it. The release run, `make signoff` from a clean checkout at the
-commit that builds this layout, has not been run (Status).
+figures of runs r43 and r44. The top `thames_fhm` is not signed off. The layout that is handed over is run r46's,
+of the mended RTL, which the files of commit 1f3ddc1 build (record at commit 7819a2c); its whole sign-off run
+ended in SIGNOFF OPEN with 28 checks passed and only drc open, on the M4.S.2 markers of the kit's SRAM abstracts
+('tool:'). The head's top clock file builds trees that run r46's layout lacks (straightened branches, trunks to
+the partitions through corner buffers beside the banks, delay buffers in front of early subtrees). Run r47 routed
+the top with it to 0 violations; its ECO, final stage, sign-off, project checks and hand-off were not run
+(runs/r47_clock_trees.rst). The misses left, each with its cause, are listed under Status and stand in
+signoff/pending. Run r46's layout holds every mend at the ports, and its hand-off views are those that
+`make handoff` built from it. The release run, `make signoff` from a clean checkout, has not been run (Status).
 
 ## Targets and results
 
@@ -59,6 +62,7 @@ each run that decided something). Figures that rest on the typical-only SRAM vie
 | Top core_clk at top registers and SRAMs | at most 350 ps | 282.5 to 381.1 ps at SS (missed) | r46 project checks (flow/scripts/clock_trees.py) |
 | Top core_clk across the hierarchy | at most 100 ps | 146.9 ps (missed) | r46 project checks |
 | Top scan_clk at every register | at most 350 ps | up to 472.9 ps (missed) | r46 project checks |
+| Top scan_clk at the partition pins | about 150 ps | 198.4 to 200.4 ps (missed) | r46 project checks |
 | Top power at SS | (recorded) | 99.15 mW | r46 sign-off |
 | SLVT share, top and four partitions | at most 28% | 13.5% (27,090 of 201,015 cells) | r46 project checks |
 | Top M7 tracks free over the core | at least a third | 1,551 of 4,531 (34.2%), the 47 bands | r46 `make handoff` |
@@ -77,14 +81,23 @@ views passes, the partition's `link_up` figures included.
 Open, each in signoff/pending with its figure and cause:
 - M4.S.2 on the kit's SRAM abstracts ('tool:'; flow/scripts/sram_pin_markers.py stands in and places all 260 edges
   on the SRAMs' own rectangles);
-- the clock insertion: core_clk at the top's registers and SRAMs up to 381.1 ps, core_clk 146.9 ps across the
-  hierarchy, and scan_clk up to 472.9 ps at the registers and about 200 ps at the partition pins.
+- the clock insertion, the four clock rows of the table above. In run r46's trees branch buffers stood at the
+  centres of their loads, and the partitions' trunks split at a hub in the crossbar band, whose nets detoured on
+  the routes; scan_clk at every register is also held up by the partition's own scan path (up to about 270 ps
+  from its first cell, where the plan allows about 190 ps). The head's clock file mends the branches and the
+  hub. On run r47's routed top, flat with the partition's final views (flow/scripts/routed_clock_trees.sh),
+  core_clk spans 96.0 ps across the hierarchy, within its target, while core_clk reaches the top's registers and
+  SRAMs at up to 377.0 ps, scan_clk every register at up to 462.5 ps and the partition pins at 150.7 to
+  191.8 ps: over their targets and over the figures listed before run r46 (372.3, 444.2 and 172.1 ps), the west
+  scan_clk branch about 22 ps later than on its global routes (runs/r47_clock_trees.rst).
 
 Not run: the release run, `make signoff` from a clean checkout. Run r46 was built in one build folder while the
 flow changed. Synthesis through the ECO ran on the files of commit 3ea5725, and the top's final stage ran again on
 commit 3b5fd02 from the same ECO database. The partition's final stage also ran again there, and its database came
 out the same. Commit 294ae66 changes only a comment in the top's setup file. The `--release` runs of the
-sign-off command were not made either.
+sign-off command were not made either. Run r47's ECO, final stage, GDS, whole sign-off of the top, project checks
+and hand-off were not run; in a build folder that holds its stages, `make thames_fhm-final` goes on from its
+routed database.
 
 Known weaknesses: the bench's input-buffer case reaches the full buffer only through the arrangement of its seed
 (117) at the bench's clock phases, so a change of timing elsewhere can move it off the hazard; it fails on the RTL
